@@ -1,0 +1,962 @@
+module fritzlar_rdx_tb;
+
+  import fritzlar_rdx_tb_pkg::*;
+
+  // ready must have fallen at this many edges after rst_n goes low, and risen after it goes high
+  localparam int READY_FALL_EDGES = 7;
+  localparam int READY_RISE_EDGES = 9;
+
+  localparam int MAXIMUM_ERRORS = 20;
+  localparam int DRAIN_CYCLES = 5000;
+  localparam int MAXIMUM_CYCLES = 12000;
+
+  typedef enum int {EAST_PROMPT, EAST_RANDOM, EAST_STALLED} east_mode_t;
+
+  logic clk;
+  logic rst_n;
+  logic scan_en;
+  logic [11:0] scan_in;
+  wire [11:0] scan_out;
+  logic west_valid;
+  logic west_config;
+  logic [3:0] west_lane_valid;
+  logic [511:0] west_data;
+  wire west_credit;
+  wire west_ready;
+  wire east_valid;
+  wire [1:0] east_kind;
+  wire [9:0] east_partition;
+  wire [3:0] east_lane_valid;
+  wire [511:0] east_data;
+  logic east_credit;
+  wire east_ready;
+
+  fritzlar_rdx dut (
+    .clk,
+    .rst_n,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    .west_valid,
+    .west_config,
+    .west_lane_valid,
+    .west_data,
+    .west_credit,
+    .west_ready,
+    .east_valid,
+    .east_kind,
+    .east_partition,
+    .east_lane_valid,
+    .east_data,
+    .east_credit,
+    .east_ready
+  );
+
+  // run control
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  longint cycle;
+  int errors;
+  bit finished;
+
+  reference_model model;
+  stimulus source;
+
+  // reset sequencing
+  int reset_request;
+  int reset_remaining;
+  int low_edges;
+  int high_edges;
+  bit judging;
+  bit ready_seen;
+  int resets_seen;
+
+  // west sender
+  beat_t send_queue [$];
+  int queue_limit;
+  int west_credits;
+  int send_percent;
+  bit sender_hold;
+  longint last_west_credit_cycle;
+
+  // east downstream
+  east_mode_t east_mode;
+  east_mode_t east_mode_after_stall;
+  longint east_stall_end;
+  int grant_percent;
+  int consume_percent;
+  int downstream_used;
+  int engine_credits;
+  bit pulse_in_reset;
+
+  // east hold check
+  bit hold_known;
+  logic [1:0] last_kind;
+  logic [9:0] last_partition;
+  logic [3:0] last_lane_valid;
+  logic [511:0] last_data;
+
+  // first transfers after a reset
+  longint ready_rise_cycle;
+  longint first_west_credit_cycle;
+  longint first_send_cycle;
+  longint first_pulse_cycle;
+
+  // throughput window
+  longint window_start;
+  longint window_end;
+  longint window_tuples;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= MAXIMUM_ERRORS) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("SUMMARY test=%s seed=%0d cycles=%0d beats_in=%0d tuples_in=%0d tuples_out=%0d full_lines=%0d",
+      test_name, seed, cycle, model.beats_accepted, model.tuples_accepted, model.tuples_left, model.full_lines_left);
+    $display("SUMMARY partial_lines=%0d status_replies=%0d flush_done=%0d resets=%0d tuples_lost_in_reset=%0d errors=%0d",
+      model.partial_lines_left, model.replies_left, model.flush_beats_left, resets_seen, model.tuples_lost, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // ports at every falling edge, where outputs have settled and inputs are set for the next rising edge
+
+  function automatic void check_reset_timing();
+    if (west_ready != east_ready) begin
+      fail($sformatf("west_ready %0d and east_ready %0d differ", west_ready, east_ready));
+    end
+    if (!rst_n && low_edges >= READY_FALL_EDGES && (west_ready || east_ready)) begin
+      fail($sformatf("ready high %0d edges after rst_n was sampled low", low_edges - 1));
+    end
+    if (rst_n && high_edges >= READY_RISE_EDGES && !(west_ready && east_ready)) begin
+      fail($sformatf("ready low %0d edges after rst_n was sampled high", high_edges - 1));
+    end
+  endfunction
+
+  function automatic void east_port();
+    bit pulse;
+    int free_slots;
+
+    if (east_ready && !ready_seen) begin
+      ready_rise_cycle = cycle;
+      first_west_credit_cycle = -1;
+      first_send_cycle = -1;
+      first_pulse_cycle = -1;
+      engine_credits = 0;
+      hold_known = 1;
+      last_kind = '0;
+      last_partition = '0;
+      last_lane_valid = '0;
+      last_data = '0;
+    end
+
+    // beat sent at the last rising edge
+    if (east_valid) begin
+      if (!east_ready) begin
+        fail("east_valid high while east_ready is low");
+      end else begin
+        if (engine_credits < 1) begin
+          fail("east beat sent without an east credit");
+        end
+        engine_credits--;
+        downstream_used++;
+        if (downstream_used > EAST_BUFFER) begin
+          fail("downstream buffer overrun");
+        end
+        model.check_beat(east_kind, east_partition, east_lane_valid, east_data);
+        if (cycle >= window_start && cycle < window_end && east_kind inside {KIND_FULL, KIND_PARTIAL}) begin
+          window_tuples += $countones(east_lane_valid);
+        end
+      end
+      last_kind = east_kind;
+      last_partition = east_partition;
+      last_lane_valid = east_lane_valid;
+      last_data = east_data;
+    end else if (east_ready && hold_known) begin
+      if (east_kind != last_kind || east_partition != last_partition || east_lane_valid != last_lane_valid
+          || east_data != last_data) begin
+        fail($sformatf("east outputs changed while east_valid is low: kind %0d partition %0d lanes %b", east_kind,
+          east_partition, east_lane_valid));
+        last_kind = east_kind;
+        last_partition = east_partition;
+        last_lane_valid = east_lane_valid;
+        last_data = east_data;
+      end
+    end
+
+    if (!east_ready) begin
+      engine_credits = 0;
+      hold_known = 0;
+      if (ready_seen) begin
+        resets_seen++;
+        model.reset();
+        source.reset();
+        send_queue.delete();
+      end
+    end
+
+    if (east_mode == EAST_STALLED && east_stall_end > 0 && cycle >= east_stall_end) begin
+      east_mode = east_mode_after_stall;
+      east_stall_end = 0;
+    end
+
+    // credit for the next rising edge
+    pulse = 0;
+    free_slots = EAST_BUFFER - downstream_used - engine_credits;
+    if (east_ready) begin
+      case (east_mode)
+        EAST_PROMPT: pulse = free_slots > 0;
+        EAST_RANDOM: pulse = free_slots > 0 && $urandom_range(99) < grant_percent;
+        default: pulse = 0;
+      endcase
+    end else if (pulse_in_reset) begin
+      pulse = $urandom_range(1) == 1;
+    end
+    east_credit = pulse;
+    if (pulse && east_ready) begin
+      engine_credits++;
+      if (first_pulse_cycle < 0) begin
+        first_pulse_cycle = cycle;
+      end
+    end
+
+    // downstream consumer frees slots after the credit decision, so a credit follows its beat by a cycle
+    case (east_mode)
+      EAST_PROMPT: downstream_used = 0;
+      EAST_RANDOM: begin
+        if (downstream_used > 0 && $urandom_range(99) < consume_percent) begin
+          downstream_used--;
+        end
+      end
+      default: begin
+        if (downstream_used > 0) begin
+          downstream_used--;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_west_idle();
+    west_valid = 0;
+    west_config = 1'($urandom);
+    west_lane_valid = 4'($urandom);
+    for (int word = 0; word < 16; word++) begin
+      west_data[32*word +: 32] = $urandom;
+    end
+  endfunction
+
+  function automatic void west_port();
+    beat_t beat;
+    if (west_credit && !west_ready) begin
+      fail("west_credit high while west_ready is low");
+    end
+    if (!west_ready) begin
+      west_credits = 0;
+      drive_west_idle();
+      return;
+    end
+
+    if (west_credits > 0 && send_queue.size() > 0 && !sender_hold && $urandom_range(99) < send_percent) begin
+      beat = send_queue.pop_front();
+      west_valid = 1;
+      west_config = beat.configuration;
+      west_lane_valid = beat.lane_valid;
+      west_data = beat.data;
+      west_credits--;
+      if (first_send_cycle < 0) begin
+        first_send_cycle = cycle;
+      end
+      model.accept(beat);
+    end else begin
+      drive_west_idle();
+    end
+
+    if (west_credit) begin
+      west_credits++;
+      last_west_credit_cycle = cycle;
+      if (first_west_credit_cycle < 0) begin
+        first_west_credit_cycle = cycle;
+      end
+      if (west_credits > WEST_CREDITS) begin
+        fail($sformatf("engine granted %0d west credits", west_credits));
+      end
+    end
+  endfunction
+
+  function automatic void drive_reset();
+    if (rst_n && reset_request > 0) begin
+      rst_n = 0;
+      low_edges = 0;
+      reset_remaining = reset_request;
+      reset_request = 0;
+      hold_known = 0;
+    end else if (!rst_n) begin
+      if (reset_remaining > 0) begin
+        reset_remaining--;
+      end
+      if (reset_remaining == 0) begin
+        rst_n = 1;
+        high_edges = 0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (!finished) begin
+      if (rst_n) begin
+        high_edges++;
+      end else begin
+        low_edges++;
+      end
+      if (!judging && !rst_n && low_edges >= READY_FALL_EDGES) begin
+        judging = 1;
+      end
+      if (judging) begin
+        check_reset_timing();
+        east_port();
+        west_port();
+        ready_seen = east_ready;
+      end else begin
+        drive_west_idle();
+        east_credit = 0;
+      end
+      drive_reset();
+      while (model.messages.size() > 0) begin
+        fail(model.messages.pop_front());
+      end
+      while (source.messages.size() > 0) begin
+        fail(source.messages.pop_front());
+      end
+      if (cycle >= MAXIMUM_CYCLES) begin
+        fail($sformatf("watchdog: test did not finish in %0d cycles", MAXIMUM_CYCLES));
+        finish_run();
+      end
+    end
+  end
+
+  // stimulus, run at rising edges
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    while (!(judging && ready_seen)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic push_beat(beat_t beat);
+    while (send_queue.size() >= queue_limit) begin
+      @(posedge clk);
+    end
+    send_queue.push_back(beat);
+  endtask
+
+  task automatic send_data(logic [3:0] lane_valid);
+    push_beat(source.data(lane_valid));
+  endtask
+
+  task automatic send_set_radix(logic [5:0] coarse_position, logic [5:0] fine_position, logic hash_enable);
+    push_beat(source.set_radix(coarse_position, fine_position, hash_enable));
+  endtask
+
+  task automatic send_opcode(logic [1:0] opcode);
+    push_beat(source.opcode(opcode));
+  endtask
+
+  task automatic send_flush();
+    push_beat(source.opcode(OPCODE_FLUSH));
+  endtask
+
+  task automatic send_status(int partition);
+    push_beat(source.status(partition));
+  endtask
+
+  task automatic stall_east(int cycles);
+    if (east_mode != EAST_STALLED) begin
+      east_mode_after_stall = east_mode;
+    end
+    east_mode = EAST_STALLED;
+    east_stall_end = cycle + cycles;
+  endtask
+
+  // returns once the model has been cleared, at the fall of ready
+  task automatic request_reset(int cycles);
+    int target;
+    target = resets_seen + 1;
+    reset_request = cycles;
+    while (resets_seen < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    longint limit;
+    send_flush();
+    wait_sent();
+    limit = cycle + DRAIN_CYCLES;
+    while (!model.empty() && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!model.empty()) begin
+      fail($sformatf("not drained in %0d cycles", DRAIN_CYCLES));
+      model.report_outstanding();
+    end
+    wait_cycles(30);
+  endtask
+
+  // every partition's count, in a random order
+  task automatic status_sweep();
+    int order [PARTITIONS];
+    foreach (order[index]) begin
+      order[index] = index;
+    end
+    order.shuffle();
+    foreach (order[index]) begin
+      send_status(order[index]);
+    end
+  endtask
+
+  function automatic logic [3:0] random_lanes();
+    return $urandom_range(3) == 0 ? 4'($urandom) : 4'b1111;
+  endfunction
+
+  // wait until the engine has granted no west credit for a while, with beats waiting to go
+  task automatic fill_until_blocked(logic [3:0] lane_valid);
+    while (cycle - last_west_credit_cycle < 300 || send_queue.size() == 0) begin
+      if (send_queue.size() < queue_limit) begin
+        send_data(lane_valid);
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // tests
+
+  // full beats at full credit rate, tuples counted on the east port after the pipeline has filled
+  task automatic measure_window(int settle, int length, output longint rate);
+    send_percent = 100;
+    east_mode = EAST_PROMPT;
+    window_tuples = 0;
+    window_start = cycle + settle;
+    window_end = window_start + length;
+    while (cycle < window_end) begin
+      send_data(4'b1111);
+    end
+    rate = window_tuples * 1000 / length;
+  endtask
+
+  task automatic test_uniform();
+    longint rate;
+    source.key_mode = KEYS_SPREAD;
+    measure_window(400, 2000, rate);
+    $display("FIGURE uniform_tuples_per_kilocycle %0d", rate);
+    if (rate < 3800) begin
+      fail($sformatf("uniform throughput %0d tuples per 1000 cycles, below 3800", rate));
+    end
+  endtask
+
+  // every group in turn, and the figure is the slowest
+  task automatic test_skewed();
+    longint rate;
+    longint slowest;
+    slowest = 4000;
+    source.key_mode = KEYS_GROUP;
+    for (int group = 0; group < 4; group++) begin
+      source.target_group = group;
+      measure_window(150, 500, rate);
+      $display("group %0d: %0d tuples per 1000 cycles", group, rate);
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+    $display("FIGURE skewed_tuples_per_kilocycle %0d", slowest);
+    if (slowest < 1000) begin
+      fail($sformatf("skewed throughput %0d tuples per 1000 cycles, below 1000", slowest));
+    end
+  endtask
+
+  // one fine partition with the east port stalled from reset, so the partition, its queue and fifo fill up
+  task automatic test_fine_full();
+    source.key_mode = KEYS_PARTITION;
+    source.target_partition = source.reachable_partition();
+
+    // one tuple first, so that later words straddle slot 15 and slot 0
+    send_data(4'b0001);
+    fill_until_blocked(4'b1111);
+    $display("FIGURE held_tuples %0d", model.tuples_accepted);
+    if (model.tuples_accepted < PARTITION_SLOTS + 2 * 64 + 4 * WEST_CREDITS) begin
+      fail($sformatf("only %0d tuples held before west credits stopped", model.tuples_accepted));
+    end
+    if (model.flush_beats_left + model.full_lines_left + model.partial_lines_left + model.replies_left > 0) begin
+      fail("east beats sent without a credit");
+    end
+
+    east_mode = EAST_PROMPT;
+    repeat (16) begin
+      send_data(4'b1111);
+    end
+    send_data(4'b0011);
+    repeat (8) begin
+      send_data(4'b1111);
+    end
+    if (model.partition_tuples[source.target_partition] < 3 * PARTITION_SLOTS) begin
+      fail("bench: fewer than three uses of every slot");
+    end
+  endtask
+
+  task automatic test_fifo_full();
+    source.key_mode = KEYS_PARTITION;
+    source.target_partition = source.reachable_partition();
+    fill_until_blocked(4'b0001);
+    $display("FIGURE held_beats %0d", model.beats_accepted);
+    if (model.beats_accepted < WEST_CREDITS + 64 + PARTITION_SLOTS) begin
+      fail($sformatf("only %0d one-tuple beats held before west credits stopped, fewer than %0d", model.beats_accepted,
+        WEST_CREDITS + 64 + PARTITION_SLOTS));
+    end
+    east_mode = EAST_PROMPT;
+    repeat (8) begin
+      send_data(4'b0001);
+    end
+  endtask
+
+  task automatic hot_traffic(int beats);
+    repeat (beats) begin
+      send_data(random_lanes());
+    end
+  endtask
+
+  task automatic test_config();
+    east_mode = EAST_RANDOM;
+    grant_percent = 60;
+    consume_percent = 60;
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+
+    // fine position
+    send_set_radix(source.radix.coarse_position, 6'd7, source.radix.hash_enable);
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+
+    // coarse position, wrapping past bit 63
+    send_set_radix(6'd63, source.radix.fine_position, source.radix.hash_enable);
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+
+    // raw keys
+    send_set_radix(source.radix.coarse_position, source.radix.fine_position, 1'b0);
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+
+    // no change, so lines stay open across it and no flush done beat follows
+    send_set_radix(source.radix.coarse_position, source.radix.fine_position, source.radix.hash_enable);
+    hot_traffic(6);
+    send_opcode(OPCODE_NONE);
+    hot_traffic(6);
+
+    // overlapping fields, hash back on, then two changes back to back
+    send_set_radix(6'd4, 6'd5, 1'b1);
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+    send_set_radix(6'd40, 6'd33, 1'b1);
+    send_set_radix(6'd40, 6'd33, 1'b0);
+    source.choose_hot(12, 4'b1111);
+    hot_traffic(10);
+
+    // a change with the east port stalled and lines behind it
+    stall_east(60);
+    send_set_radix(6'd18, 6'd58, 1'b1);
+    source.choose_hot(6, 4'b1111);
+    hot_traffic(14);
+    wait_cycles(80);
+
+    // back to the reset fields
+    send_set_radix(RESET_CONFIG.coarse_position, RESET_CONFIG.fine_position, RESET_CONFIG.hash_enable);
+    source.key_mode = KEYS_SPREAD;
+    hot_traffic(20);
+  endtask
+
+  task automatic test_flush();
+    east_mode = EAST_PROMPT;
+
+    // group 3 empty, group 1 with many partial lines, groups 0 and 2 with some full lines
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(40, 4'b0010);
+    repeat (12) begin
+      send_data(4'b0111);
+    end
+    source.choose_hot(3, 4'b0101);
+    hot_traffic(8);
+
+    // traffic for group 3 right behind the flush, which must wait for the flush done beat
+    send_flush();
+    source.key_mode = KEYS_GROUP;
+    source.target_group = 3;
+    repeat (6) begin
+      send_data(4'b1111);
+    end
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(2, 4'b1000);
+    hot_traffic(6);
+
+    // two flushes back to back, then three, with a status read between
+    send_flush();
+    send_flush();
+    hot_traffic(4);
+    send_flush();
+    send_status(source.hot_partitions[0]);
+    send_flush();
+    send_flush();
+    hot_traffic(4);
+
+    // a flush with the east port stalled, so lines pile up on both sides of it
+    source.choose_hot(30, 4'b0111);
+    hot_traffic(16);
+    stall_east(50);
+    send_flush();
+    source.key_mode = KEYS_SPREAD;
+    hot_traffic(16);
+    wait_cycles(60);
+
+    // a flush with nothing held
+    send_flush();
+    wait_sent();
+    wait_cycles(40);
+    send_flush();
+    wait_sent();
+    wait_cycles(40);
+
+    // random downstream with flushes in the traffic
+    east_mode = EAST_RANDOM;
+    grant_percent = 50;
+    consume_percent = 70;
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(20, 4'b1111);
+    repeat (6) begin
+      hot_traffic($urandom_range(6));
+      send_flush();
+    end
+  endtask
+
+  task automatic test_status();
+    east_mode = EAST_PROMPT;
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(16, 4'b1111);
+
+    // an empty partition of each group, then reads interleaved with data
+    for (int group = 0; group < 4; group++) begin
+      send_status(group * FINE_PARTITIONS + $urandom_range(FINE_PARTITIONS - 1));
+    end
+    repeat (24) begin
+      hot_traffic($urandom_range(2));
+      send_status(source.hot_partitions[$urandom_range(source.hot_partitions.size() - 1)]);
+    end
+
+    // back to back reads of one group, and across all groups
+    for (int group = 0; group < 4; group++) begin
+      for (int read = 0; read < 4; read++) begin
+        send_status(group * FINE_PARTITIONS + $urandom_range(FINE_PARTITIONS - 1));
+      end
+    end
+    foreach (source.hot_partitions[index]) begin
+      send_status(source.hot_partitions[index]);
+    end
+
+    // replies queued behind a stalled east port, and against flushes
+    stall_east(60);
+    repeat (8) begin
+      hot_traffic(2);
+      send_status(source.hot_partitions[$urandom_range(source.hot_partitions.size() - 1)]);
+    end
+    send_flush();
+    send_status(source.hot_partitions[0]);
+    send_flush();
+    wait_cycles(80);
+
+    // reads right behind data of the same partition
+    east_mode = EAST_RANDOM;
+    grant_percent = 70;
+    consume_percent = 70;
+    repeat (30) begin
+      source.key_mode = KEYS_PARTITION;
+      source.target_partition = source.hot_partitions[$urandom_range(source.hot_partitions.size() - 1)];
+      send_data(random_lanes());
+      send_status(source.target_partition);
+    end
+  endtask
+
+  task automatic check_first_transfers();
+    wait_ready();
+    wait_cycles(20);
+    if (first_send_cycle != first_west_credit_cycle + 1) begin
+      fail($sformatf("bench: first beat after reset at cycle %0d, first west credit at %0d", first_send_cycle,
+        first_west_credit_cycle));
+    end
+    if (first_pulse_cycle != ready_rise_cycle) begin
+      fail($sformatf("bench: first east credit at cycle %0d, east_ready rose at %0d", first_pulse_cycle,
+        ready_rise_cycle));
+    end
+  endtask
+
+  task automatic test_reset();
+    int earlier_partition;
+
+    // traffic to every group, then the east port stalled so that lines wait in the merge entries
+    east_mode = EAST_RANDOM;
+    grant_percent = 70;
+    consume_percent = 40;
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(16, 4'b1111);
+    earlier_partition = source.hot_partitions[0];
+    hot_traffic(30);
+    send_status(earlier_partition);
+    east_mode = EAST_STALLED;
+    east_stall_end = 0;
+    repeat (40) begin
+      send_data(4'b1111);
+    end
+    wait_sent();
+
+    // the sender and the downstream both hold credits, then the reset lands with beats on the way
+    sender_hold = 1;
+    wait_cycles(12);
+    if (west_credits == 0 || EAST_BUFFER - downstream_used - engine_credits == 0 || model.counts[earlier_partition] == 0) begin
+      fail("bench: reset test did not reach its starting state");
+    end
+    source.key_mode = KEYS_SPREAD;
+    repeat (4) begin
+      send_data(4'b1111);
+    end
+    sender_hold = 0;
+    pulse_in_reset = 1;
+    request_reset(10);
+
+    // the first beat is a status read of a partition that held tuples before the reset
+    east_mode = EAST_PROMPT;
+    send_status(earlier_partition);
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(8, 4'b1111);
+    hot_traffic(30);
+    check_first_transfers();
+    $display("reset 1: ready rose at cycle %0d, first west credit %0d, first beat %0d, first east credit %0d",
+      ready_rise_cycle, first_west_credit_cycle, first_send_cycle, first_pulse_cycle);
+
+    // second reset, the shortest allowed, during a flush with lines held
+    hot_traffic(30);
+    east_mode = EAST_STALLED;
+    east_stall_end = 0;
+    send_flush();
+    hot_traffic(10);
+    wait_sent();
+    wait_cycles(5);
+    request_reset(8);
+    east_mode = EAST_PROMPT;
+    send_status(earlier_partition);
+    send_status(source.hot_partitions[1]);
+    source.key_mode = KEYS_SPREAD;
+    hot_traffic(30);
+    check_first_transfers();
+    $display("reset 2: ready rose at cycle %0d, first west credit %0d, first beat %0d, first east credit %0d",
+      ready_rise_cycle, first_west_credit_cycle, first_send_cycle, first_pulse_cycle);
+
+    // third, with the engine idle and nothing sent after it for a while
+    pulse_in_reset = 0;
+    wait_sent();
+    wait_cycles(20);
+    request_reset(9);
+    wait_ready();
+    wait_cycles(30);
+    east_mode = EAST_RANDOM;
+    source.key_mode = KEYS_HOT;
+    source.choose_hot(8, 4'b1111);
+    hot_traffic(40);
+    if (resets_seen != 3) begin
+      fail($sformatf("bench: %0d resets seen, 3 applied", resets_seen));
+    end
+  endtask
+
+  task automatic random_action(ref int resets_left);
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 40) begin
+      source.key_mode = key_mode_t'($urandom_range(3));
+      source.target_group = $urandom_range(3);
+      source.target_partition = source.reachable_partition();
+      if (source.hot_partitions.size() == 0 || $urandom_range(3) == 0) begin
+        source.choose_hot($urandom_range(1, 24), 4'($urandom_range(1, 15)));
+      end
+      repeat ($urandom_range(1, 24)) begin
+        send_data(random_lanes());
+      end
+    end else if (choice < 47) begin
+      repeat ($urandom_range(1, 3)) begin
+        send_flush();
+      end
+    end else if (choice < 55) begin
+      if ($urandom_range(1) == 0) begin
+        send_set_radix(source.radix.coarse_position, source.radix.fine_position, source.radix.hash_enable);
+      end else begin
+        send_set_radix(6'($urandom), 6'($urandom), $urandom_range(3) != 0);
+      end
+      source.hot_partitions.delete();
+      source.target_partition = source.reachable_partition();
+    end else if (choice < 65) begin
+      repeat ($urandom_range(1, 4)) begin
+        if (source.hot_partitions.size() > 0 && $urandom_range(1) == 0) begin
+          send_status(source.hot_partitions[$urandom_range(source.hot_partitions.size() - 1)]);
+        end else begin
+          send_status($urandom_range(PARTITIONS - 1));
+        end
+      end
+    end else if (choice < 68) begin
+      send_opcode(OPCODE_NONE);
+    end else if (choice < 80) begin
+      case ($urandom_range(2))
+        0: east_mode = EAST_PROMPT;
+        1: begin
+          east_mode = EAST_RANDOM;
+          grant_percent = $urandom_range(20, 100);
+          consume_percent = $urandom_range(20, 100);
+        end
+        default: stall_east($urandom_range(10, 150));
+      endcase
+    end else if (choice < 90) begin
+      send_percent = $urandom_range(1) == 0 ? 100 : $urandom_range(20, 100);
+    end else if (choice < 97) begin
+      wait_cycles($urandom_range(1, 40));
+    end else if (resets_left > 0) begin
+      resets_left--;
+      pulse_in_reset = $urandom_range(1);
+      request_reset($urandom_range(8, 14));
+      source.hot_partitions.delete();
+      source.target_partition = source.reachable_partition();
+    end
+  endtask
+
+  task automatic test_random();
+    int resets_left;
+    resets_left = 2;
+    while (cycle < 5000) begin
+      random_action(resets_left);
+    end
+    send_percent = 100;
+    east_mode = EAST_PROMPT;
+  endtask
+
+  initial begin
+    clk = 0;
+    finished = 0;
+    errors = 0;
+    cycle = 0;
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    east_credit = 0;
+    reset_request = 0;
+    reset_remaining = 16;
+    low_edges = 0;
+    high_edges = 0;
+    judging = 0;
+    ready_seen = 0;
+    resets_seen = 0;
+    queue_limit = 4;
+    west_credits = 0;
+    send_percent = 100;
+    sender_hold = 0;
+    last_west_credit_cycle = 0;
+    east_mode = EAST_PROMPT;
+    east_mode_after_stall = EAST_PROMPT;
+    east_stall_end = 0;
+    grant_percent = 100;
+    consume_percent = 100;
+    downstream_used = 0;
+    engine_credits = 0;
+    pulse_in_reset = 0;
+    hold_known = 0;
+    ready_rise_cycle = -1;
+    first_west_credit_cycle = -1;
+    first_send_cycle = -1;
+    first_pulse_cycle = -1;
+    window_start = -1;
+    window_end = -1;
+    window_tuples = 0;
+    model = new();
+    source = new();
+    drive_west_idle();
+
+    period_ns = 0.0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("BENCH FAIL: no +period_ns");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    fork
+      forever begin
+        #(period_ns * 0.5ns);
+        clk = ~clk;
+      end
+    join_none
+
+    // the east port is stalled from reset in the fill tests
+    if (test_name inside {"fine_full", "fifo_full"}) begin
+      east_mode = EAST_STALLED;
+    end
+
+    wait_ready();
+    case (test_name)
+      "uniform": test_uniform();
+      "skewed": test_skewed();
+      "fine_full": test_fine_full();
+      "fifo_full": test_fifo_full();
+      "config": test_config();
+      "flush": test_flush();
+      "status": test_status();
+      "reset": test_reset();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+    status_sweep();
+    drain();
+    finish_run();
+  end
+
+endmodule
