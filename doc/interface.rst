@@ -3,7 +3,7 @@ Fritzlar-RDX interface
 
 Fritzlar-RDX takes tables of 128-bit tuples in on its west port, four tuples a beat, and returns them on its east port sorted into 64-byte lines. Each line holds tuples of one partition only. A tuple's partition is taken from a hash of its 64-bit key: the coarse radix selects one of four groups and the fine radix one of ``FINE_PARTITIONS`` fine partitions inside that group. Everything on this page is seen at the ports of ``fritzlar_rdx`` or in the registers named here, and it is the reference for the testbench and the reference model (``model/``).
 
-``FINE_PARTITIONS`` is a parameter of ``fritzlar_rdx`` and of both partitions. It is 64 in the delivered design and may be 32 or 128. Below, F stands for ``FINE_PARTITIONS`` and W for log2(F).
+``FINE_PARTITIONS`` is set in the package ``rdx_pkg``, which every level imports, so the partitions are instantiated without a parameter override. It is 64 in the delivered design and may be 32 or 128. Below, F stands for ``FINE_PARTITIONS`` and W for log2(F).
 
 Clock and reset
 ---------------
@@ -333,6 +333,11 @@ Throughput
 
 With a sender that fills every beat and the downstream returning each credit in the cycle after its beat, the engine passes at least 3,800 tuples per 1,000 cycles when keys spread evenly over all partitions, and at least 1,000 per 1,000 cycles when every key falls in one group.
 
+Capacity
+--------
+
+While the downstream grants no east credit, the engine keeps taking beats until it stops returning west credits. With beats of one tuple each, all of one fine partition, it takes exactly 4L + 84 beats (100 at F = 64): the partition's 4L slots, the 64 entries of the group's ingress FIFO, and 20 held in the registers, queues and west buffer on the way. A FIFO with one usable entry less would take one beat fewer.
+
 Partition interfaces
 --------------------
 
@@ -373,7 +378,7 @@ Link word, splitter port ``link<i>_`` to group port ``ingress_``:
      - 1
      - one ingress FIFO entry freed
 
-A beat with 1 or 2 tuples for a group becomes one word for it, with 3 or 4 two words, the lower lanes first. The splitter starts each link with 64 credits, one for each FIFO entry.
+Marker words, and the slots of a word that hold no tuple, carry zeros in ``data`` and ``fine``, except the status read's fine partition. A beat with 1 or 2 tuples for a group becomes one word for it, with 3 or 4 two words, the lower lanes first. The splitter starts each link with 64 credits, one for each FIFO entry.
 
 Line bus, group port ``egress_`` to the merge:
 

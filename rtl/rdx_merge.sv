@@ -36,6 +36,7 @@ module rdx_merge #(
   logic flush_valid;
   logic [9:0] flush_count;
   logic beat;
+  logic [4:0] beat_sources;
   logic east_load;
   logic east_clk;
   logic [1:0] next_kind;
@@ -50,6 +51,7 @@ module rdx_merge #(
 
   assign east_ready = local_rst_n;
 
+  // pulses count only while east_ready is high
   always_ff @(posedge clk) begin
     credit_returned <= east_credit & east_ready;
   end
@@ -143,6 +145,13 @@ module rdx_merge #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!local_rst_n) $onehot0({arbitration_valid, flush_valid}));
+  // one beat at most reaches the east register in a cycle
+  assign beat_sources = {arbitration_valid, flush_valid};
+
+  always_ff @(posedge clk) begin
+    if (local_rst_n) begin
+      assert ((beat_sources & (beat_sources - 5'd1)) == 5'd0);
+    end
+  end
 
 endmodule

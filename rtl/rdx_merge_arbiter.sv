@@ -30,8 +30,7 @@ module rdx_merge_arbiter (
   // a flush done beat once every head holds one, so no line passes it
   assign flush_grant = (&flush_waiting) & credit_available;
 
-  // east credits
-  // the same as any grant, without waiting for the round robin
+  // east credits, taken whenever a beat waits, so this does not wait for the round robin
   assign sent = credit_available & ((|line_waiting) | (&flush_waiting));
   assign credits_next = credits + 4'(credit_returned) - 4'(sent);
 
@@ -49,6 +48,10 @@ module rdx_merge_arbiter (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(credits == 4'd15 && credit_returned && !sent));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(credits == 4'd15 && credit_returned && !sent));
+    end
+  end
 
 endmodule

@@ -125,11 +125,13 @@ module rdx_merge_queue #(
     {arbitration_kind, arbitration_lane_valid, arbitration_fine, arbitration_data} <= head;
   end
 
-  // the group holds a credit for every word that it sends
-  assert property (@(posedge clk) disable iff (!rst_n) !(egress_valid && occupied[write_pointer]));
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_grant && !line_waiting));
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(flush_grant && !flush_waiting));
+  // the group sends only with a credit, so it never writes a held entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(egress_valid && occupied[write_pointer]));
+      assert (!(line_grant && !line_waiting));
+      assert (!(flush_grant && !flush_waiting));
+    end
+  end
 
 endmodule

@@ -47,7 +47,7 @@ module rdx_splitter_config (
     end
   end
 
-  // rotations held one-hot as 8 blocks of 8 bits and an offset, the block select split by hash enable
+  // one-hot rotations, as a block of 8 bits and an offset in it, with the block select split by hash enable
   assign new_coarse_block = 8'd1 << new_coarse_position[5:3];
   assign new_fine_block = 8'd1 << new_fine_position[5:3];
 

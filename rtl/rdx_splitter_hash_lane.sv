@@ -24,7 +24,7 @@ module rdx_splitter_hash_lane #(
   // product with the matrix over gf(2)
   always_comb begin
     for (int row = 0; row < 64; row++) begin
-      hashed[row] = ^(key & HASH_ROWS[row]);
+      hashed[row] = ^(key & HASH_ROWS[64*row +: 64]);
     end
   end
 

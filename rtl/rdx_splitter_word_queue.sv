@@ -32,7 +32,7 @@ module rdx_splitter_word_queue #(
   assign send = occupancy[0] & credit_available;
   assign tail_odd = tail[1] | tail[3];
 
-  // entries of even index take the even bank word; one-hot pointers
+  // entries of even index take the even bank word
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic [WORD_WIDTH-1:0] word;
 

@@ -537,9 +537,9 @@ module fritzlar_rdx_tb;
     source.target_partition = source.reachable_partition();
     fill_until_blocked(4'b0001);
     $display("FIGURE held_beats %0d", model.beats_accepted);
-    if (model.beats_accepted < WEST_CREDITS + 64 + PARTITION_SLOTS) begin
-      fail($sformatf("only %0d one-tuple beats held before west credits stopped, fewer than %0d", model.beats_accepted,
-        WEST_CREDITS + 64 + PARTITION_SLOTS));
+    if (model.beats_accepted != PARTITION_SLOTS + 84) begin
+      fail($sformatf("%0d one-tuple beats held before west credits stopped, not %0d", model.beats_accepted,
+        PARTITION_SLOTS + 84));
     end
     east_mode = EAST_PROMPT;
     repeat (8) begin
