@@ -8,6 +8,7 @@
     "rtl/rdx_bank_ram.sv",
     "rtl/rdx_ingress_fifo.sv",
     "rtl/rdx_write_window.sv",
+    "rtl/rdx_priority_encoder.sv",
     "rtl/rdx_partition_state.sv",
     "rtl/rdx_read_scheduler.sv",
     "rtl/rdx_egress_register.sv",

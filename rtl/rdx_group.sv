@@ -43,7 +43,7 @@ module rdx_group
   logic entry_free;
 
   logic [1:0][SLOT_WIDTH-1:0] lookup_slot;
-  logic [1:0][LINE_WIDTH-1:0] lookup_line;
+  logic [1:0][SLOT_WIDTH-1:0] lookup_used;
   logic [1:0] assign_valid;
   logic [1:0][FINE_WIDTH-1:0] assign_fine;
   logic [1:0][SLOT_WIDTH-1:0] assign_slot;
@@ -61,7 +61,6 @@ module rdx_group
   logic [1:0] marker_kind;
   logic [FINE_WIDTH-1:0] marker_fine;
   logic marker_release;
-  logic flush_active;
 
   logic [FINE_PARTITIONS-1:0] ready;
   logic [FINE_PARTITIONS-1:0] open;
@@ -70,17 +69,19 @@ module rdx_group
   logic [LINE_WIDTH-1:0] issue_line;
   logic [23:0] issue_base;
   logic issue_ready;
+  logic base_busy;
+  logic update_valid;
+  logic [FINE_WIDTH-1:0] update_fine;
   logic line_read;
   logic [7:0] read_address;
 
   logic landing_valid;
+  logic landing_line;
   logic [1:0] landing_kind;
   logic [3:0] landing_lanes;
   logic [FINE_WIDTH-1:0] landing_fine;
-  logic word_valid;
-  logic [1:0] word_kind;
-  logic [FINE_WIDTH-1:0] word_fine;
-  logic [23:0] word_count;
+  logic [12:0] landing_low;
+  logic [11:0] landing_high;
 
   logic [3:0][TUPLE_WIDTH-1:0] bank_read_data;
 
@@ -130,12 +131,13 @@ module rdx_group
     .read_data(fifo_read_data),
     .entry_free(entry_free),
     .lookup_slot(lookup_slot),
-    .lookup_line(lookup_line),
+    .lookup_used(lookup_used),
     .assign_valid(assign_valid),
     .assign_fine(assign_fine),
     .assign_slot(assign_slot),
     .line_read(line_read),
-    .read_fine(issue_fine),
+    .update_valid(update_valid),
+    .update_fine(update_fine),
     .bank_valid(window_valid),
     .bank_address(window_address),
     .bank_data(window_data),
@@ -160,7 +162,7 @@ module rdx_group
     .scan_en(scan_en),
     .lookup_fine(head_fine),
     .lookup_slot(lookup_slot),
-    .lookup_line(lookup_line),
+    .lookup_used(lookup_used),
     .assign_valid(assign_valid),
     .assign_fine(assign_fine),
     .assign_slot(assign_slot),
@@ -171,8 +173,10 @@ module rdx_group
     .issue_line(issue_line),
     .issue_base(issue_base),
     .issue_ready(issue_ready),
+    .base_busy(base_busy),
+    .update_valid(update_valid),
+    .update_fine(update_fine),
     .line_read(line_read),
-    .flush_active(flush_active),
     .ready(ready),
     .open(open)
   );
@@ -180,6 +184,7 @@ module rdx_group
   rdx_read_scheduler u_scheduler (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready(ready),
     .open(open),
     .issue_fine(issue_fine),
@@ -187,6 +192,9 @@ module rdx_group
     .issue_line(issue_line),
     .issue_base(issue_base),
     .issue_ready(issue_ready),
+    .base_busy(base_busy),
+    .update_valid(update_valid),
+    .update_fine(update_fine),
     .line_read(line_read),
     .read_address(read_address),
     .bank_valid(window_valid),
@@ -197,16 +205,14 @@ module rdx_group
     .marker_kind(marker_kind),
     .marker_fine(marker_fine),
     .marker_release(marker_release),
-    .flush_active(flush_active),
     .egress_credit(egress_credit),
     .landing_valid(landing_valid),
+    .landing_line(landing_line),
     .landing_kind(landing_kind),
     .landing_lanes(landing_lanes),
     .landing_fine(landing_fine),
-    .word_valid(word_valid),
-    .word_kind(word_kind),
-    .word_fine(word_fine),
-    .word_count(word_count)
+    .landing_low(landing_low),
+    .landing_high(landing_high)
   );
 
   // bank array: a line read takes all four banks at one address
@@ -227,13 +233,12 @@ module rdx_group
     .scan_en(scan_en),
     .bank_data(bank_read_data),
     .landing_valid(landing_valid),
+    .landing_line(landing_line),
     .landing_kind(landing_kind),
     .landing_lanes(landing_lanes),
     .landing_fine(landing_fine),
-    .word_valid(word_valid),
-    .word_kind(word_kind),
-    .word_fine(word_fine),
-    .word_count(word_count),
+    .landing_low(landing_low),
+    .landing_high(landing_high),
     .egress_valid(egress_valid),
     .egress_kind(egress_kind),
     .egress_lane_valid(egress_lane_valid),

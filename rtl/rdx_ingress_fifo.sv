@@ -43,7 +43,13 @@ module rdx_ingress_fifo
   logic [SIDE_WIDTH-1:0] side_word;
   logic available;
   logic take;
+  logic head_load;
   logic head_clk;
+  logic spare_valid;
+  logic spare_load;
+  logic [5:0] spare_pointer;
+  logic [SIDE_WIDTH-1:0] spare_word;
+  logic spare_clk;
 
   // ingress register
   rdx_clock_gate u_input_gate (
@@ -107,31 +113,53 @@ module rdx_ingress_fifo
     );
   end
 
-  // head word, taken once its entry has been written
+  // head word and a spare behind it, so that taking an entry does not wait for the
+  // window; an entry is taken once it has been written
   assign available = take_pointer != write_pointer;
-  assign take = available && (!head_valid || head_advance);
+  assign take = available && !(head_valid && spare_valid);
   assign side_word = side[take_pointer[5:0]];
+  assign head_load = !head_valid || head_advance;
+  assign spare_load = take && head_valid && !head_advance;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       take_pointer <= '0;
       head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       take_pointer <= take_pointer + {6'd0, take};
-      head_valid <= take || (head_valid && !head_advance);
+      head_valid <= head_load ? spare_valid || take : 1'b1;
+      spare_valid <= spare_valid ? !head_advance : spare_load;
     end
+  end
+
+  rdx_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_pointer <= take_pointer[5:0];
+    spare_word <= side_word;
   end
 
   rdx_clock_gate u_head_gate (
     .clk(clk),
-    .enable(take),
+    .enable(head_load),
     .scan_en(scan_en),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_pointer <= take_pointer[5:0];
-    {head_kind, head_second, head_fine} <= side_word;
+    if (spare_valid) begin
+      head_pointer <= spare_pointer;
+      {head_kind, head_second, head_fine} <= spare_word;
+    end else begin
+      head_pointer <= take_pointer[5:0];
+      {head_kind, head_second, head_fine} <= side_word;
+    end
   end
 
   // one credit for each entry that leaves the window stage

@@ -1,8 +1,7 @@
 module rdx_write_window
   import rdx_pkg::*;
 #(
-  localparam int SLOT_WIDTH = $clog2(SLOTS_PER_PARTITION) + 1,
-  localparam int LINE_WIDTH = $clog2(LINES_PER_PARTITION) + 1
+  localparam int SLOT_WIDTH = $clog2(SLOTS_PER_PARTITION) + 1
 ) (
   input  logic clk,
   input  logic reset,
@@ -21,13 +20,14 @@ module rdx_write_window
   output logic entry_free,
 
   input  logic [1:0][SLOT_WIDTH-1:0] lookup_slot,
-  input  logic [1:0][LINE_WIDTH-1:0] lookup_line,
+  input  logic [1:0][SLOT_WIDTH-1:0] lookup_used,
   output logic [1:0] assign_valid,
   output logic [1:0][FINE_WIDTH-1:0] assign_fine,
   output logic [1:0][SLOT_WIDTH-1:0] assign_slot,
 
   input  logic line_read,
-  input  logic [FINE_WIDTH-1:0] read_fine,
+  input  logic update_valid,
+  input  logic [FINE_WIDTH-1:0] update_fine,
 
   output logic [3:0] bank_valid,
   output logic [3:0][7:0] bank_address,
@@ -42,73 +42,127 @@ module rdx_write_window
   input  logic marker_release
 );
 
-  // word stage: the word whose tuples take slots, with its own copies of the slot and
-  // line pointers of both partitions, kept current by forwarding every update
+  // word stage: the word whose tuples take slots, with its own copies of the next slot
+  // and the slots in use of both partitions
   logic stage_valid;
   logic [5:0] stage_pointer;
   logic [1:0] stage_kind;
   logic stage_second;
   logic [1:0][FINE_WIDTH-1:0] stage_fine;
+  logic stage_same;
+  logic stage_merged;
   logic [1:0] stage_done;
   logic [1:0][SLOT_WIDTH-1:0] stage_slot;
-  logic [1:0][LINE_WIDTH-1:0] stage_line;
+  logic [1:0][SLOT_WIDTH-1:0] stage_used;
+  logic [1:0][1:0] stage_bank;
   logic stage_clk;
 
   logic tuples;
   logic same;
+  logic merged;
   logic [1:0] pending;
   logic [1:0][SLOT_WIDTH-1:0] slot;
-  logic [1:0][SLOT_WIDTH-1:0] used;
   logic [1:0] room;
   logic [1:0][1:0] bank;
-  logic [3:0] free;
+  logic bank_clash;
+  logic [1:0] wanted;
+  logic [1:0] empty;
+  logic [1:0] write_take;
+  logic [1:0] read_take;
+  logic write_finish;
+  logic read_finish;
+  logic head_free;
+  logic write_stay;
+  logic read_stay;
+  logic [5:0] write_address;
+  logic [5:0] read_stay_address;
+  logic write_advance;
+  logic read_advance;
   logic [1:0] take;
   logic finish;
+  logic stay;
+  logic [1:0] head_blocked;
+  logic [1:0] claim_valid;
+  logic [1:0][SLOT_WIDTH-1:0] claim_slot;
 
   assign tuples = stage_kind == LINK_TUPLES;
-  assign same = stage_fine[0] == stage_fine[1];
+  assign same = stage_same;
   assign pending[0] = !stage_done[0];
   assign pending[1] = stage_second && !stage_done[1];
 
+  // slot 1 of the partition of a waiting slot 0 comes right after it
+  assign merged = stage_merged;
+
   // slot, room and bank of each tuple
   assign slot[0] = stage_slot[0];
-  assign slot[1] = (same && pending[0]) ? stage_slot[0] + 1'b1 : stage_slot[1];
+  assign slot[1] = merged ? stage_slot[0] + 1'b1 : stage_slot[1];
+  assign room[0] = !stage_used[0][SLOT_WIDTH-1];
+  assign room[1] = merged ? !stage_used[0][SLOT_WIDTH-1] && !(&stage_used[0][SLOT_WIDTH-2:0])
+                          : !stage_used[1][SLOT_WIDTH-1];
 
-  for (genvar index = 0; index < 2; index++) begin : gen_slot
-    assign used[index] = slot[index] - {stage_line[index], 2'b00};
-    assign room[index] = !used[index][SLOT_WIDTH-1];
-    assign bank[index] = slot[index][1:0] + stage_fine[index][1:0];
+  assign bank[0] = stage_bank[0];
+  assign bank[1] = merged ? stage_bank[0] + 1'b1 : stage_bank[1];
+  assign bank_clash = !merged && stage_bank[1] == stage_bank[0];
+
+  // takes for a write cycle, when every bank register is written, and for a read
+  // cycle, when only empty ones load; the read decision comes late, so it picks last
+  assign wanted[0] = stage_valid && tuples && pending[0] && room[0];
+  assign wanted[1] = stage_valid && tuples && pending[1] && room[1];
+  assign empty[0] = !bank_valid[bank[0]];
+  assign empty[1] = !bank_valid[bank[1]];
+
+  assign write_take[0] = wanted[0];
+  assign write_take[1] = wanted[1] && (stage_done[0] || wanted[0]) && !(wanted[0] && bank_clash);
+  assign read_take[0] = wanted[0] && empty[0];
+  assign read_take[1] = wanted[1] && empty[1] && (stage_done[0] || read_take[0]) && !(read_take[0] && bank_clash);
+  assign take = line_read ? read_take : write_take;
+
+  assign write_finish = (stage_done[0] || write_take[0]) && (!stage_second || stage_done[1] || write_take[1]);
+  assign read_finish = (stage_done[0] || read_take[0]) && (!stage_second || stage_done[1] || read_take[1]);
+  assign finish = !tuples ? marker_release : line_read ? read_finish : write_finish;
+
+  // a word whose partition is updated at this edge waits, so that its lookup sees the
+  // update and needs no forwarding
+  for (genvar index = 0; index < 2; index++) begin : gen_blocked
+    assign head_blocked[index] = (stage_valid && tuples && pending[0] && stage_fine[0] == head_fine[index])
+                                 || (stage_valid && tuples && pending[1] && stage_fine[1] == head_fine[index])
+                                 || (assign_valid[0] && assign_fine[0] == head_fine[index])
+                                 || (assign_valid[1] && assign_fine[1] == head_fine[index])
+                                 || (update_valid && update_fine == head_fine[index]);
   end
 
-  // a bank register is free when empty or written this cycle
-  assign free = ~bank_valid | {4{!line_read}};
-
-  assign take[0] = stage_valid && tuples && pending[0] && room[0] && free[bank[0]];
-  assign take[1] = stage_valid && tuples && pending[1] && room[1] && free[bank[1]]
-                   && (stage_done[0] || take[0]) && !(take[0] && bank[1] == bank[0]);
-
-  always_comb begin
-    if (tuples) begin
-      finish = (stage_done[0] || take[0]) && (!stage_second || stage_done[1] || take[1]);
-    end else begin
-      finish = marker_release;
-    end
-  end
-
+  assign stay = stage_valid && !finish;
+  assign head_free = head_valid && !(head_kind == LINK_TUPLES && (head_blocked[0] || (head_second && head_blocked[1])));
+  assign write_advance = head_free && (!stage_valid || (tuples ? write_finish : marker_release));
+  assign read_advance = head_free && (!stage_valid || (tuples ? read_finish : marker_release));
   assign entry_free = stage_valid && finish;
-  assign head_advance = head_valid && (!stage_valid || finish);
+  assign head_advance = line_read ? read_advance : write_advance;
 
-  // slot assignment, both tuples of one partition in one write
-  assign assign_valid[0] = take[0];
-  assign assign_fine[0] = stage_fine[0];
-  assign assign_slot[0] = stage_slot[0] + ((take[1] && same) ? SLOT_WIDTH'(2) : SLOT_WIDTH'(1));
-  assign assign_valid[1] = take[1] && !(take[0] && same);
-  assign assign_fine[1] = stage_fine[1];
-  assign assign_slot[1] = stage_slot[1] + 1'b1;
+  // slot assignment, both tuples of one partition in one write, registered on the way
+  // to the partition state
+  assign claim_valid[0] = take[0];
+  assign claim_slot[0] = (take[1] && same) ? stage_slot[0] + SLOT_WIDTH'(2) : stage_slot[0] + SLOT_WIDTH'(1);
+  assign claim_valid[1] = take[1] && !(take[0] && same);
+  assign claim_slot[1] = stage_slot[1] + 1'b1;
 
-  // fifo data of the word in the stage, read again while it waits
-  assign read_address = head_advance ? head_pointer : stage_pointer;
-  assign read_enable = head_advance ? head_kind == LINK_TUPLES : stage_valid && tuples && !finish;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assign_valid <= '0;
+    end else begin
+      assign_valid <= claim_valid;
+    end
+    assign_fine <= stage_fine;
+    assign_slot <= claim_slot;
+  end
+
+  // fifo data of the word in the stage, read again while it waits; otherwise the head
+  // word is read, which is harmless when it does not enter
+  assign write_stay = stage_valid && (tuples ? !write_finish : !marker_release);
+  assign read_stay = stage_valid && (tuples ? !read_finish : !marker_release);
+  assign write_address = write_stay ? stage_pointer : head_pointer;
+  assign read_stay_address = read_stay ? stage_pointer : head_pointer;
+  assign read_address = line_read ? read_stay_address : write_address;
+  assign read_enable = stay ? tuples : head_valid && head_kind == LINK_TUPLES;
 
   rdx_clock_gate u_stage_gate (
     .clk(clk),
@@ -122,6 +176,7 @@ module rdx_write_window
     stage_kind <= head_kind;
     stage_second <= head_second;
     stage_fine <= head_fine;
+    stage_same <= head_fine[0] == head_fine[1];
   end
 
   always_ff @(posedge clk) begin
@@ -132,27 +187,52 @@ module rdx_write_window
       stage_valid <= head_advance || (stage_valid && !finish);
       stage_done <= head_advance ? 2'b00 : stage_done | take;
     end
+    stage_merged <= head_advance ? head_fine[0] == head_fine[1] : stage_merged && !take[0];
   end
 
-  // pointer copies: looked up when the word enters, updated by this cycle's writes
+  // pointer copies: looked up when the word enters, then updated by its own
+  // assignments and by the state updates of line reads; each is prepared for a write
+  // cycle and for a read cycle, and the read decision picks last
   for (genvar index = 0; index < 2; index++) begin : gen_copy
-    logic [FINE_WIDTH-1:0] fine;
-    logic [SLOT_WIDTH-1:0] slot_before;
-    logic [LINE_WIDTH-1:0] line_before;
+    logic [1:0] write_taken;
+    logic [1:0] read_taken;
+    logic read_hit;
+    logic [SLOT_WIDTH-1:0] used_after_read;
+    logic [2:0][SLOT_WIDTH-1:0] slot_step;
+    logic [2:0][SLOT_WIDTH-1:0] used_step;
+    logic [2:0][1:0] bank_step;
+    logic [SLOT_WIDTH-1:0] write_slot;
+    logic [SLOT_WIDTH-1:0] write_used;
+    logic [1:0] write_bank;
+    logic [SLOT_WIDTH-1:0] read_slot;
+    logic [SLOT_WIDTH-1:0] read_used;
+    logic [1:0] read_bank;
 
-    assign fine = head_advance ? head_fine[index] : stage_fine[index];
-    assign slot_before = head_advance ? lookup_slot[index] : stage_slot[index];
-    assign line_before = head_advance ? lookup_line[index] : stage_line[index];
+    assign write_taken = index == 0 ? {1'b0, write_take[0]} + {1'b0, write_take[1] && same}
+                                    : {1'b0, write_take[1]} + {1'b0, write_take[0] && same};
+    assign read_taken = index == 0 ? {1'b0, read_take[0]} + {1'b0, read_take[1] && same}
+                                   : {1'b0, read_take[1]} + {1'b0, read_take[0] && same};
+    assign read_hit = update_valid && update_fine == stage_fine[index];
+    assign used_after_read = stage_used[index] - (read_hit ? SLOT_WIDTH'(4) : SLOT_WIDTH'(0));
+
+    for (genvar step = 0; step < 3; step++) begin : gen_step
+      assign slot_step[step] = stage_slot[index] + SLOT_WIDTH'(step);
+      assign used_step[step] = used_after_read + SLOT_WIDTH'(step);
+      assign bank_step[step] = stage_bank[index] + 2'(step);
+    end
+
+    // the bank of the next slot is kept beside it, out of the take path
+    assign write_slot = write_advance ? lookup_slot[index] : slot_step[write_taken];
+    assign write_used = write_advance ? lookup_used[index] : used_step[write_taken];
+    assign write_bank = write_advance ? lookup_slot[index][1:0] + head_fine[index][1:0] : bank_step[write_taken];
+    assign read_slot = read_advance ? lookup_slot[index] : slot_step[read_taken];
+    assign read_used = read_advance ? lookup_used[index] : used_step[read_taken];
+    assign read_bank = read_advance ? lookup_slot[index][1:0] + head_fine[index][1:0] : bank_step[read_taken];
 
     always_ff @(posedge clk) begin
-      if (assign_valid[0] && fine == assign_fine[0]) begin
-        stage_slot[index] <= assign_slot[0];
-      end else if (assign_valid[1] && fine == assign_fine[1]) begin
-        stage_slot[index] <= assign_slot[1];
-      end else begin
-        stage_slot[index] <= slot_before;
-      end
-      stage_line[index] <= line_before + LINE_WIDTH'(line_read && read_fine == fine);
+      stage_slot[index] <= line_read ? read_slot : write_slot;
+      stage_used[index] <= line_read ? read_used : write_used;
+      stage_bank[index] <= line_read ? read_bank : write_bank;
     end
   end
 
@@ -182,8 +262,9 @@ module rdx_write_window
       .gated_clk(bank_clk)
     );
 
+    // slot 0 goes first when both want this bank, so the choice needs no take
     always_ff @(posedge bank_clk) begin
-      if (load[1]) begin
+      if (!(pending[0] && bank[0] == index[1:0])) begin
         data <= read_data[1];
         address <= {stage_fine[1], slot[1][SLOT_WIDTH-2:2]};
         last <= slot[1][1:0] == 2'd3;

@@ -1,0 +1,129 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+LEVEL ?= rdx_group
+LEVELS := rdx_group rdx_splitter fritzlar_rdx
+
+include flow/settings.mk
+include flow/rtl_files.mk
+include flow/levels/$(LEVEL).mk
+
+OUT := build/$(LEVEL)
+STAMP := $(PYTHON) flow/stamp.py
+RTL_FILES ?= $(RTL_$(LEVEL))
+
+export LEVEL OUT THREADS PLATFORM TECH_LEF CELL_LEFS RC_FILE SITE TAP_CELL DONT_USE_CELLS
+export FLOW_DIR := flow
+export SCAN_ENABLE := scan_en
+export SCAN_CHAINS PLACE_DENSITY ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT
+export SDC_FUNC := constraints/$(LEVEL).func.sdc
+export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+export PDN_SCRIPT := $(PDN)
+export PYTHONPATH := flow
+export QT_QPA_PLATFORM := offscreen
+
+PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
+PARTITION_LIBS = $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).$(1).lib)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(call MACRO_LEF,$(macro))) $(PARTITION_LEFS)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(call MACRO_LIB,$(macro))) $(call PARTITION_LIBS,SS)
+export LIBS := $(CELL_LIBS_SS)
+
+FLOW_SCRIPTS := flow/load.tcl flow/report.tcl flow/settings.mk flow/levels/$(LEVEL).mk
+PHYSICAL := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+TIMING := $(LIBS) $(MACRO_LIBS) $(SDC_FUNC)
+
+.PHONY: synth floorplan global_place scan place views ci-place check-place clean-level libs FORCE
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+global_place: $(OUT)/3_1_global_place.odb
+scan: $(OUT)/3_2_scan.odb
+place: $(OUT)/3_place.odb
+views: $(OUT)/views/$(LEVEL).lef
+
+# run-time copies of the kit's Liberty, unzipped for abc
+libs: $(CELL_LIBS_SS) $(CELL_LIBS_FF) $(CELL_LIBS_TT)
+
+$(LIB_DIR)/%.lib:
+	mkdir -p $(LIB_DIR)
+	if [ -f $(PLATFORM)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(PLATFORM)/lib/NLDM/$*.lib.gz > $@.part; \
+	else cp $(PLATFORM)/lib/NLDM/$*.lib $@.part; fi
+	mv $@.part $@
+
+# stages: each reruns when the content of its inputs changes
+
+$(OUT)/1_synth.v: $(CELL_LIBS_SS) FORCE
+	mkdir -p $(OUT)/logs
+	SYNTH_LIBS="$(CELL_LIBS_SS)" DFF_LIB=$(DFF_LIB) DONT_USE_CELLS="$(SYNTH_DONT_USE)" MACRO_LIBS="$(foreach macro,$(MACROS) $(SYNTH_MACROS),$(call MACRO_LIB,$(macro)))" \
+	RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD=$(ABC_LOAD) \
+	TIEHI="$(TIEHI)" TIELO="$(TIELO)" MIN_BUFFER="$(MIN_BUFFER)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	$(STAMP) $(OUT)/1_synth.stamp --log $(OUT)/logs/1_synth.log --outputs $@ \
+	  --inputs $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.mk $(CELL_LIBS_SS) \
+	  --values "$(SYNTH_DONT_USE)" "$(SYNTH_BLACKBOXES)" "$(MACROS) $(SYNTH_MACROS)" \
+	  -- $(YOSYS) -q -l $(OUT)/logs/1_synth.yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/cell_count.py $(OUT)
+
+$(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(PARTITION_LEFS) FORCE
+	$(STAMP) $(OUT)/2_floorplan.stamp --log $(OUT)/logs/2_floorplan.log --outputs $@ \
+	  --inputs $< flow/floorplan.py flow/geometry.py flow/scan.py $(PDN) $(FLOW_SCRIPTS) $(PHYSICAL) $(TIMING) \
+	  -- $(OPENROAD) -python -exit flow/floorplan.py
+
+$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb FORCE
+	$(STAMP) $(OUT)/3_1_global_place.stamp --log $(OUT)/logs/3_1_global_place.log --outputs $@ \
+	  --inputs $< flow/global_place.tcl $(FLOW_SCRIPTS) $(TIMING) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/global_place.tcl
+
+$(OUT)/3_2_scan.odb: $(OUT)/3_1_global_place.odb FORCE
+	$(STAMP) $(OUT)/3_2_scan.stamp --log $(OUT)/logs/3_2_scan.log --outputs $@ $(OUT)/scan_chains.json \
+	  --inputs $< flow/scan.py \
+	  -- $(OPENROAD) -python -exit flow/scan.py
+
+$(OUT)/3_place.odb: $(OUT)/3_2_scan.odb FORCE
+	$(STAMP) $(OUT)/3_place.stamp --log $(OUT)/logs/3_place.log --outputs $@ \
+	  --inputs $< flow/place.tcl $(FLOW_SCRIPTS) $(TIMING) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/place.tcl
+
+# abstract and timing views of a placed partition, one corner a session
+VIEW_CORNERS := SS FF TT
+
+define view_rule
+$(OUT)/views/$(LEVEL).$(1).lib: $(OUT)/3_place.odb $(CELL_LIBS_$(1)) FORCE
+	mkdir -p $(OUT)/views
+	LIBS="$(CELL_LIBS_$(1))" CORNER=$(1) \
+	$(STAMP) $(OUT)/views/$(1).stamp --log $(OUT)/logs/4_views_$(1).log --outputs $$@ \
+	  --inputs $$< flow/views.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(1)) $(MACRO_LIBS) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(OUT)/views/$(LEVEL).lef: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL).$(corner).lib)
+	test -f $@
+
+# The top builds its partitions' views first. PARTITION_VIEWS=keep takes the views as they stand, while only the
+# top's own scripts change.
+PARTITION_VIEWS ?= build
+ifneq ($(PARTITIONS),)
+$(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef): FORCE
+	if [ "$(PARTITION_VIEWS)" = keep ]; then test -f $@; \
+	else $(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) views; fi
+
+$(call PARTITION_LIBS,SS): $(PARTITION_LEFS)
+endif
+
+# CI: the group through global placement and scan, held to its constraints, macros and supplies
+ci-place:
+	$(MAKE) --no-print-directory LEVEL=rdx_group scan
+	$(MAKE) --no-print-directory LEVEL=rdx_group check-place
+
+check-place:
+	test -f $(OUT)/3_2_scan.odb
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/check_place.tcl 2>&1 | tee $(OUT)/logs/check_place_$$mode.log; \
+	done
+	$(PYTHON) flow/check_log.py $(OUT)/logs/check_place_func.log $(OUT)/logs/check_place_shift.log
+
+clean-level:
+	rm -rf $(OUT)
+
+FORCE:

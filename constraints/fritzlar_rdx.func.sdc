@@ -1,0 +1,44 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports east_*]
+
+set outside [at_mean_arrival clk]
+
+# west port, the link adapter abuts the west edge
+set west_inputs [get_ports {west_valid west_config west_lane_valid* west_data*}]
+set_input_delay {*}$outside -max 450 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set west_outputs [get_ports {west_credit west_ready}]
+set_output_delay {*}$outside -max 450 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# east port, a longer route to its adapter
+set_input_delay {*}$outside -max 500 [get_ports east_credit]
+set_input_delay {*}$outside -min 0 [get_ports east_credit]
+set east_outputs [get_ports {east_valid east_kind* east_partition* east_lane_valid* east_data* east_ready}]
+set_output_delay {*}$outside -max 500 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# south edge: reset and scan
+set service_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 500 $service_inputs
+set_input_delay {*}$outside -min 0 $service_inputs
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,35 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# scan chains, from and to the south edge of the die
+set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# every other port, half the period on each side
+set other_inputs [get_ports {west_valid west_config west_lane_valid* west_data* link*_credit rst_n scan_en}]
+set_input_delay {*}$outside -max 5000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set other_outputs [get_ports {west_credit west_ready link*_valid link*_kind* link*_slot_valid* link*_fine* link*_data*}]
+set_output_delay {*}$outside -max 5000 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

@@ -1,0 +1,11 @@
+MACROS :=
+PARTITIONS := rdx_splitter rdx_group
+SYNTH_BLACKBOXES := rdx_splitter rdx_group
+
+# the partitions' RTL is read for their ports, and names the SRAMs inside
+SYNTH_MACROS := fakeram_256x128 fakeregfile_64x64
+SCAN_CHAINS := 10 11
+PLACE_DENSITY := 0.55
+ROUTING_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+PDN := flow/pdn_top.tcl

@@ -1,0 +1,9 @@
+MACROS := fakeram_256x128 fakeregfile_64x64
+PARTITIONS :=
+SYNTH_BLACKBOXES :=
+SYNTH_MACROS :=
+SCAN_CHAINS := 0 1
+PLACE_DENSITY := 0.60
+ROUTING_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+PDN := flow/pdn_partition.tcl

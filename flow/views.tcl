@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(OUT)/3_place.odb
+read_timing
+
+# write_timing_model counts an input's driving cell into every arc, so the views are written without one
+set source [open $::env(SDC_FUNC)]
+set view_sdc $::env(OUT)/views/view.$::env(CORNER).sdc
+set target [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $view_sdc
+source $::env(RC_FILE)
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(OUT)/views/$::env(LEVEL).$::env(CORNER).lib
+if {$::env(CORNER) eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/views/$::env(LEVEL).lef
+}
