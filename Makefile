@@ -33,7 +33,7 @@ FLOW_SCRIPTS := flow/load.tcl flow/report.tcl flow/settings.mk flow/levels/$(LEV
 PHYSICAL := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 TIMING := $(LIBS) $(MACRO_LIBS) $(SDC_FUNC)
 
-.PHONY: synth floorplan global_place scan place views ci-place check-place clean-level libs FORCE
+.PHONY: synth floorplan global_place scan place views ci ci-place check-place clean-level libs FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -100,7 +100,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 $(OUT)/views/$(LEVEL).lef: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL).$(corner).lib)
 	test -f $@
 
-# The top builds its partitions' views first. PARTITION_VIEWS=keep takes the views as they stand, while only the
+# the top builds its partitions' views first. PARTITION_VIEWS=keep takes the views as they stand, while only the
 # top's own scripts change.
 PARTITION_VIEWS ?= build
 ifneq ($(PARTITIONS),)
@@ -127,3 +127,7 @@ clean-level:
 	rm -rf $(OUT)
 
 FORCE:
+
+# every landing's checks: sign-off function checks, own tests, the group through placement, early sign-off
+ci:
+	$(PYTHON) tests/ci.py

@@ -26,7 +26,7 @@ def snap_up(value, grid=GRID):
 
 # outlines, set from the first synthesis of each level
 #
-# Utilization counts cells, taps and macros over the core. Cell areas are the synthesized ones with every flop
+# utilization counts cells, taps and macros over the core. cell areas are the synthesized ones with every flop
 # as its scan twin (SDFHx1 is 0.073 um2 larger than DFFHQNx1).
 
 SCAN_GROWTH = 0.3645 - 0.2916
@@ -127,8 +127,8 @@ def bus_bits(names, bus):
 
 # group: banks and fifos
 #
-# The banks stand upright along the north edge in two mirrored pairs. R180 and MX both put the read data at the
-# north end, R180 with the pin edge east and MX with it west, so each pair faces its shared channel. A strip of rows
+# the banks stand upright along the north edge in two mirrored pairs. R180 and MX both put the read data at the
+# north end, R180 with the pin edge east and MX with it west, so each pair faces its shared channel. a strip of rows
 # above them holds the egress register, and gives the line bus the M2 and M4 tracks that the banks block, since its
 # pins run along the whole north edge.
 
@@ -163,9 +163,9 @@ def fifo_places():
 
 # group pins
 #
-# Ingress data bits sit under the fifo that holds them (64 bits each), with the control bits between the pairs. The
+# ingress data bits sit under the fifo that holds them (64 bits each), with the control bits between the pairs. the
 # places depend on the ingress bits alone, and the link pins of the splitter use the same function, so every link
-# crosses its channel straight. Clock, reset and scan take the midpoints between the middle ingress pins.
+# crosses its channel straight. clock, reset and scan take the midpoints between the middle ingress pins.
 
 SERVICE = ["scan_in", "scan_out", "scan_en", "rst_n", "clk"]
 
@@ -217,7 +217,7 @@ def west_order(names, prefix):
     return order[:4] + bus_bits(names, prefix + "data") + order[4:]
 
 
-# The west edge of the band carries about 520 pins. They alternate between M4 and M6 in the ratio of their track
+# the west edge of the band carries about 520 pins. they alternate between M4 and M6 in the ratio of their track
 # counts, so neither layer takes a pin on every track.
 def west_pins(names, prefix, height, y0=0.0):
     order = west_order(names, prefix)

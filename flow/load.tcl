@@ -18,8 +18,8 @@ proc read_timing {} {
 proc read_constraints {{mode func}} {
   read_sdc $::env(SDC_[string toupper $mode])
 
-  # The scan enable stays held by the SDC, as in sign-off: timed at 1 GHz its tree of up to 12,000 loads would only
-  # mislead setup repair, and shift runs at 100 MHz. A fanout limit gives it, and the reset, a buffer tree rather
+  # the scan enable stays held by the SDC, as in sign-off: timed at 1 GHz its tree of up to 12,000 loads would only
+  # mislead setup repair, and shift runs at 100 MHz. a fanout limit gives it, and the reset, a buffer tree rather
   # than a chain of slew buffers.
   set_max_fanout $::env(MAX_FANOUT) [current_design]
 

@@ -3,8 +3,8 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Rails on M1 and M2, M5 straps across them and M6 straps as the partition's pins, where the top's M7 straps land.
-# A 5.4 um pitch puts a strap pair over every 20 rows, so a bank row at about 3 W/mm2 drops well under the
+# rails on M1 and M2, M5 straps across them and M6 straps as the partition's pins, where the top's M7 straps land.
+# a 5.4 um pitch puts a strap pair over every 20 rows, so a bank row at about 3 W/mm2 drops well under the
 # partition's share.
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -3,7 +3,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# The top's own rows get rails and M5 and M6 straps as in the partitions. M7 to M9 form the mesh that carries the
+# the top's own rows get rails and M5 and M6 straps as in the partitions. M7 to M9 form the mesh that carries the
 # bumps' current: M9 straps of both nets pass under every bump column (40 um pitch), M8 spreads it across, and M7
 # lands on the partitions' M6 pins.
 define_pdn_grid -name core -voltage_domains Core -pins M9

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 load_stage $::env(OUT)/3_2_scan.odb
 
-# The buffers that timing-driven placement keeps string large nets into chains. They go, and the ports, slew,
+# the buffers that timing-driven placement keeps string large nets into chains. they go, and the ports, slew,
 # capacitance and fanout are repaired afresh.
 remove_buffers
 estimate_parasitics -placement

@@ -76,5 +76,5 @@ proc report_congestion {stage} {
 proc save_picture {stage} {
   file mkdir [report_path]
   save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    [report_path]/$stage.png
+    -display_option {{Misc/Detailed view} true} [report_path]/$stage.png
 }

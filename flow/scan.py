@@ -61,7 +61,7 @@ def pin_place(block, name):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
-# Out along one half of the region and back along the other, in bins along the long side, so that both ends of the
+# out along one half of the region and back along the other, in bins along the long side, so that both ends of the
 # chain stay near its pins.
 def order(flops, start, dbu):
     places = {flop.getName(): centre(flop) for flop in flops}
@@ -122,7 +122,7 @@ def stitch(block, chains, reset_name):
         scan_out = f"scan_out[{chain}]"
         path = order(members, pin_place(block, scan_in), dbu)
 
-        # The chain ends on the flop nearest its scan_out pin, so that the port path is short in func too. It never
+        # the chain ends on the flop nearest its scan_out pin, so that the port path is short in func too. it never
         # ends on the first stage of the reset synchronizer.
         end = pin_place(block, scan_out)
         candidates = [f for f in path if reset_net is None or not from_net(f.findITerm("D").getNet(), reset_net)]

@@ -26,7 +26,7 @@ DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LEF = $(PLATFORM)/lef/$(1).lef
 MACRO_LIB = $(PLATFORM)/lib/NLDM/$(1).lib
 
-# The platform bars the smallest drives to ease congestion, and DFFHQx4 has no scan twin. Scan flops and clock
+# the platform bars the smallest drives to ease congestion, and DFFHQx4 has no scan twin. scan flops and clock
 # gates enter synthesis only by the scan step and the RTL, while the flow may size them.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*

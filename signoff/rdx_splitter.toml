@@ -14,6 +14,40 @@ sdc = ["constraints/rdx_splitter.func.sdc"]
 name = "shift"
 sdc = ["constraints/rdx_splitter.shift.sdc"]
 
+# partition budgets, derived from the top in the specification: the die's west budget plus the margin crossing,
+# and 400 ps in and 650 ps out across the channel to the groups
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "link*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
