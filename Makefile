@@ -33,7 +33,7 @@ FLOW_SCRIPTS := flow/load.tcl flow/report.tcl flow/settings.mk flow/levels/$(LEV
 PHYSICAL := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 TIMING := $(LIBS) $(MACRO_LIBS) $(SDC_FUNC)
 
-.PHONY: synth floorplan global_place scan place views ci ci-place check-place clean-level libs FORCE
+.PHONY: synth floorplan global_place scan place views pictures ci ci-place check-place clean-level libs FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -131,3 +131,9 @@ FORCE:
 # every landing's checks: sign-off function checks, own tests, the group through placement, early sign-off
 ci:
 	$(PYTHON) tests/ci.py
+
+# small layout pictures of the placed levels for runs/ and the README
+pictures:
+	for level in $(LEVELS); do \
+	  $(OPENROAD) -python -exit flow/picture.py build/$$level/3_place.odb runs/$$level.png; \
+	done

@@ -18,78 +18,78 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Outputs ``west_ready`` and ``east_ready`` are low while the logic behind the port is in reset. The sender clears its credits while ``west_ready`` is low, and the downstream grants its free slots again after ``east_ready`` rises.
      - ``+test=reset``
-     - open
+     - covered, passing
    * - R2
      - A partition holds slots 0 to 14 with lines 0 to 2 waiting, and one word brings its 16th and 17th tuple. The 17th takes slot 0 again and is written over tuple 0 before line 0 is read.
      - serious
      - A tuple enters the write window only while the slots assigned to its partition minus the slots read are below 4L, and a line is ready once its fourth tuple is written.
      - ``+test=fine_full``
-     - open
+     - covered, passing
    * - R3
      - With ``FINE_PARTITIONS`` at 128 the address p times 4 reaches 511 on an 8-bit bank address, and partitions 36 and 100 use one line. At 32, slot 16 of partition 0 lands in partition 1.
      - serious
      - Each partition owns L = 256 / ``FINE_PARTITIONS`` lines at address p times L plus the line, with 4L slots.
      - ``tests/param``
-     - open
+     - covered, passing (27 passed)
    * - R4
      - The kit's model of ``fakeram_256x128`` ORs each write into the old word and starts unknown, so the first line read fails and a reused slot returns old OR new.
      - serious
      - The project's own simulation models of both SRAMs are named under ``[[macro]]``.
      - ``+test=fine_full``, ``+test=uniform``
-     - open
+     - covered, passing
    * - R5
      - A splitter band of 16 um cannot hold the splitter. Its 10,900 scan flip-flops take 3,980 um2 against 3,168 um2 at 50%, and its 550-bit beat and 520 west pins need 94% and 89% of the horizontal tracks of a 16 um band.
      - serious
      - The band is about 32 um tall, sized from its flip-flops and tracks, and the die is about 435 x 272 um.
      - first splitter floorplan and placement
-     - open
+     - placed, run place-rdx_splitter
    * - R6
      - The banks cannot face north in a group 90 um wide, since their pins are on one 84 um edge and facing north needs R90 and 4 x 84 um of edge.
      - serious
      - The banks stand upright in two mirrored pairs with their pin edges facing a common channel, flipped to put ``rd_out`` at the north end, in a group about 96 um wide.
      - group placement with the bank read path
-     - open
+     - placed, run place-rdx_group
    * - R7
      - A configuration change in mid-stream puts tuples split by two configurations into one line.
      - moderate
      - A beat that changes a radix position or the hash enable acts as a flush first.
      - ``+test=config``
-     - open
+     - covered, passing
    * - R8
      - With wire stages left to placement, ``u_group0`` or ``u_group3`` can differ by a cycle from the other groups and from the stated latency.
      - moderate
      - Ingress takes 6 cycles and egress 4 for every group, with a distribution register and an arbitration register built in. The queue room check counts the beats in the distribution register.
      - ``tests/latency``
-     - open
+     - covered, passing (8 passed)
    * - R9
      - When one group finishes its flush early, lines written behind the flush overtake the flush done beat, and two flushes can give one beat.
      - moderate
      - A group's flush done word stays at the head of its merge entries, and the group leaves arbitration until all four heads hold one. Each flush gives one beat with a flush count.
      - ``+test=flush``
-     - open
+     - covered, passing
    * - R10
      - A clock-gated bank with a synchronous reset sees no clock edge during reset, so the counts keep their old values after a reset and are unknown from power-up.
      - moderate
      - The gate's enable includes the local reset.
      - ``+test=reset``, ``tests/fourstate``
-     - open
+     - covered, passing
    * - R11
      - The splitter's estimate of 20,000 cells is about 6,000 short by its own structures, and setting ``FINE_PARTITIONS`` from the total would shrink the groups to make up for it.
      - moderate
      - ``FINE_PARTITIONS`` is set from the group's count against 22,000, and a level that is off its estimate has its planned size corrected with the reason.
      - cell counts at first synthesis
-     - open
+     - measured, run first-synthesis
    * - R12
      - A top share of 2.0% of the static drop fails at a 40 um bump pitch under the bank rows (about 2.9 W/mm2), while a partition's drop is nearer 0.2%.
      - moderate
      - The limit is divided as 2.4% at the top and 0.6% in each partition, and each bump is modelled as feed points spread over its pad.
      - first IR run at each level
-     - open
+     - open, no IR run yet
    * - R13
      - A status read returns four replies, because its marker goes into all four queues with the fine index alone and a group does not know its position. A read of partition 130 is answered for 2, 66, 130 and 194.
      - minor
      - The status marker goes only into the queue of the group that the read names.
      - ``+test=status``
-     - open
+     - covered, passing
 
 The review also recomputed the ingress and egress cycle counts, the bank read cycle, the hash stage, the port budgets, the 12 um channels, the pins on the group edges, the layer rules, the 64 usable FIFO entries, the two merge entries of each group and the 8 east credits, and found them to hold. The runs ``+test=uniform``, ``+test=skewed``, ``+test=fifo_full`` and ``+test=random`` and the placed timing of each level cover these.

@@ -1,7 +1,7 @@
 Fritzlar-RDX integration notes
 ==============================
 
-Fritzlar-RDX (``fritzlar_rdx``) is a hard block for ASAP7 that partitions a stream of 128-bit tuples by a hash of their keys. It sits between the die-to-die link adapter that streams tables in on its west edge and the adapter that returns partitioned 64-byte lines on its east edge, and each line holds the tuples of one partition. The block contains a splitter partition, four copies of one group partition, the merge logic and 32 SRAM macros, in an outline of about 435 x 272 um (TBD-RUN um after the final run). What is seen at its ports is specified in Fritzlar-RDX interface, and its implementation in Fritzlar-RDX specification.
+Fritzlar-RDX (``fritzlar_rdx``) is a hard block for ASAP7 that partitions a stream of 128-bit tuples by a hash of their keys. It sits between the die-to-die link adapter that streams tables in on its west edge and the adapter that returns partitioned 64-byte lines on its east edge, and each line holds the tuples of one partition. The block contains a splitter partition, four copies of one group partition, the merge logic and 32 SRAM macros, in an outline of 435.072 x 278.784 um (run place-fritzlar_rdx). What is seen at its ports is specified in Fritzlar-RDX interface, and its implementation in Fritzlar-RDX specification.
 
 Ports
 -----
@@ -49,33 +49,33 @@ Reset
 Clock
 -----
 
-The block has one clock, ``clk``, at the south edge, and no other clock domain. It runs at 1.0 GHz in functional mode and at 100 MHz during scan shift on the same pin. Both link adapters must be clocked from the same clock, since the block has no crossing at its ports. The clock latency from ``clk`` to the port registers is TBD-RUN ps at SS and TBD-RUN ps at FF (measured in run TBD-RUN), and the chip's clock tree balances the adapters against it.
+The block has one clock, ``clk``, at the south edge, and no other clock domain. It runs at 1.0 GHz in functional mode and at 100 MHz during scan shift on the same pin. Both link adapters must be clocked from the same clock, since the block has no crossing at its ports. The chip's clock tree balances the adapters against the clock latency from ``clk`` to the port registers. That latency is measured once the clock tree is built, and no tree has been built yet.
 
 Scan
 ----
 
-The block has 12 scan chains, stitched inside, on ``scan_in`` and ``scan_out``. Chains 0 and 1 run through the splitter, chains 2 to 9 through the groups (two for each), and chains 10 and 11 through the top logic. ``scan_en`` is held low in functional mode. The longest chain holds about 5,500 flip-flops (TBD-RUN in run TBD-RUN).
+The block has 12 scan chains, stitched inside, on ``scan_in`` and ``scan_out``. Chains 0 and 1 run through the splitter, chains 2 to 9 through the groups (two for each), and chains 10 and 11 through the top logic. ``scan_en`` is held low in functional mode. The longest chain holds 5,852 flip-flops (run place-fritzlar_rdx). The chains have not yet been simulated in shift.
 
 Power
 -----
 
-VDD and VSS come from the chiplet's microbumps over the block at a 40 um pitch, alternating between the two nets, and land on the block's M9 straps. The block uses M8 and M9 for power and layers up to M7 for signals, and chip signals cannot be routed over it. The SRAMs draw 88 mW at full load (4 mW for each of the 16 banks and 1.5 mW for each of the 16 FIFO register files). The power of the whole block with the throughput workload is TBD-RUN mW (measured in run TBD-RUN). The static drop inside the block is held within 3% of the supply at the bump pads, and the drop in the package is outside this budget.
+VDD and VSS come from the chiplet's microbumps over the block at a 40 um pitch, alternating between the two nets, and land on the block's M9 straps. The block uses M8 and M9 for power and layers up to M7 for signals, and chip signals cannot be routed over it. The SRAMs draw 88 mW at full load (4 mW for each of the 16 banks and 1.5 mW for each of the 16 FIFO register files). The power of the whole block with the throughput workload is measured once the block is routed, and no power run has been made yet. The static drop inside the block is held within 3% of the supply at the bump pads, and the drop in the package is outside this budget.
 
 Hand-off views
 --------------
 
-``make`` writes the hand-off views of each level to ``build/handoff/<level>/``, where the level is ``fritzlar_rdx``, ``rdx_splitter`` or ``rdx_group``. The chip uses those of ``fritzlar_rdx``, and the partition views are kept for flat timing.
+``make views LEVEL=<level>`` writes the abstract and timing views of a level from its placed database, with placement parasitics, to ``build/<level>/views/``. The level is ``fritzlar_rdx``, ``rdx_splitter`` or ``rdx_group``. The chip uses those of ``fritzlar_rdx``, and the partition views are kept for flat timing. The Liberty views are written in one session for each corner, with the functional constraints less ``set_driving_cell``, because the timing model would otherwise count the driving cell into every arc. GDS, netlist, SPEF and the hand-off SDC are written with routing, and no level has been routed yet.
 
-=======  ======================================================  ======================================
-view     contents                                                corners or modes
-=======  ======================================================  ======================================
-GDS      layout, partitions and SRAM macros merged               none
-LEF      abstract with pins, blockages and power pins            none
-Liberty  timing model of the ports                               SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-netlist  Verilog netlist after routing                           none
-SPEF     extracted parasitics                                    one set, from the kit's RC rules
-SDC      constraints                                             ``func`` and ``shift``
-=======  ======================================================  ======================================
+=======  ==================================  ======================================================  ======================================
+view     file                                contents                                                corners or modes
+=======  ==================================  ======================================================  ======================================
+LEF      ``<level>.lef``                     abstract with pins, blockages and power pins            none
+Liberty  ``<level>.<corner>.lib``            timing model of the ports                               SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+GDS      with routing                        layout, partitions and SRAM macros merged               none
+netlist  with routing                        Verilog netlist after routing                           none
+SPEF     with routing                        extracted parasitics                                    one set, from the kit's RC rules
+SDC      with routing                        constraints                                             ``func`` and ``shift``
+=======  ==================================  ======================================================  ======================================
 
 The SRAMs have only a typical timing view, so the timing inside the block that passes through them is an estimate. The port arcs of the Liberty views do not pass through an SRAM.
 
@@ -87,10 +87,33 @@ The downstream join pipeline schedules against the two latencies of Fritzlar-RDX
 Open items
 ----------
 
-The block is not signed off until one full run gives SIGNOFF PASS at all three levels. The items still open in run TBD-RUN are listed below with their figures.
+The block is not signed off until one full run gives SIGNOFF PASS at all three levels. The items still open after runs first-synthesis, place-rdx_group, place-rdx_splitter and place-fritzlar_rdx are listed below with their figures.
 
-=========  =======  =======  =======
-level      check    figure   cause
-=========  =======  =======  =======
-TBD-RUN    TBD-RUN  TBD-RUN  TBD-RUN
-=========  =======  =======  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 36
+
+   * - level
+     - check
+     - figure
+     - cause
+   * - ``rdx_splitter``
+     - size
+     - 41,348 cells at synthesis against the 40,000 of its locked limit (the size check of sign-off allows 60,000)
+     - inverters after its flip-flops, which have only an inverted output in the kit, and the AND-OR read selects of the west buffer and the word queues
+   * - ``fritzlar_rdx``
+     - congestion at global placement
+     - 17,362 global-route cells overflowing
+     - mostly horizontal in the north channel and the merge band, where the four line buses converge, and vertical over the splitter band
+   * - ``rdx_splitter``
+     - congestion at global placement
+     - 2,753 horizontal overflow at x = 175 to 300 um
+     - horizontal, in the middle of the band, on the nets of the word queues' head words and the west buffer's head beat
+   * - all levels
+     - clock tree, routing, IR drop, hold at FF, power, DRC, LVS, whole sign-off
+     - not run
+     - the layouts are placed only
+   * - all levels
+     - scan shift simulation
+     - not run
+     - the chains are stitched (longest 5,852 flip-flops) and not yet simulated in shift

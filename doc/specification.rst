@@ -37,7 +37,7 @@ The engine is built as three levels. The group is hardened once and placed four 
 
 At the top, port names begin with ``west_``, ``east_`` or ``scan_``. At a group they begin with ``ingress_``, ``egress_`` or ``scan_``, and at the splitter with ``west_``, ``link0_`` to ``link3_`` or ``scan_``. The clock is the port ``clk`` (SDC clock ``clk``) at all levels. At the top ``rst_n`` is the active-low reset request, and at a partition it is the synchronous reset from the top's reset register. The sign-off configurations are ``signoff/fritzlar_rdx.toml``, ``signoff/rdx_splitter.toml`` and ``signoff/rdx_group.toml``.
 
-``FINE_PARTITIONS`` (F below) is a parameter of all three levels. It is planned at 64 and may be 32 or 128 instead. It changes the counts and partition state of the group and the width of the fine fields, and nothing else. Each fine partition owns L = 256 / F lines (4 at 64, 8 at 32, 2 at 128) and holds 4L tuples. The delivered value is TBD-RUN, chosen as the value that brings the group nearest to its estimate of 22,000 cells (measured in run TBD-RUN).
+``FINE_PARTITIONS`` (F below) is a parameter of all three levels. It is planned at 64 and may be 32 or 128 instead. It changes the counts and partition state of the group and the width of the fine fields, and nothing else. Each fine partition owns L = 256 / F lines (4 at 64, 8 at 32, 2 at 128) and holds 4L tuples. The delivered value is 64, which brings the group nearest to its estimate of 22,000 cells. Trial synthesis of the group in run first-synthesis gives 17,119 cells at 32 fine partitions, 22,565 at 64 and 30,356 at 128.
 
 Pipeline
 --------
@@ -113,7 +113,7 @@ Group
 
 Tuple slot k of fine partition p is stored in bank (k + p) mod 4 at address p times L plus (k mod 4L) div 4. A line therefore lies at one address in all four banks, and lane i of a line of partition p comes from bank (i + p) mod 4. The interleave mux rotates the four bank outputs back by p mod 4.
 
-A tuple is given its slot when it enters the write window, and it may enter only while the slots assigned to its partition minus the slots read are below 4L. The window is refilled from the FIFO in each cycle, read cycles included, and it writes at most one tuple to each bank in a cycle that is not a read cycle. Tuples of one partition are written in order. A line is ready once its fourth tuple is written. A line read uses all four banks at one address in one cycle and needs a merge credit. Reads go first when a write is stalled on a full partition or when two or more lines are ready, and writes go first otherwise.
+A tuple is given its slot when it enters the write window, and it may enter only while the slots assigned to its partition minus the slots read are below 4L. The window is refilled from the FIFO in each cycle, read cycles included, and it writes at most one tuple to each bank in a cycle that is not a read cycle. Tuples of one partition are written in order. A line is ready once its fourth tuple is written. A line read uses all four banks at one address in one cycle and needs a merge credit. Reads go first when a write is stalled on a full partition or when two or more lines are ready, and writes go first otherwise. The count of ready lines that this rule uses lags by one cycle, so a single hot partition gets a line read at most every third cycle.
 
 The FIFO reads an entry no earlier than the cycle after its write, which keeps the two ports of a register file off one address in one cycle. A FIFO entry that leaves returns one credit to the splitter.
 
@@ -211,7 +211,7 @@ With keys spread evenly, each beat sends Binomial(4, 1/4) tuples to a group. The
 
 With all keys in one group, the link gives that group 2 tuples a cycle and the FIFO passes one entry of 2 tuples a cycle to the window. The banks then set the rate. At 1.4 tuples a cycle, 0.35 of the cycles are reads and the remaining 0.65 must hold 1.4 / 0.65 = 2.15 writes each, which the window reaches when the tuples spread over several fine partitions. Queue models give 1.15 to 1.5 tuples a cycle, depending on how the keys spread over the fine partitions, against the minimum of 1,000 tuples per 1,000 cycles. The group then produces at most 0.375 lines a cycle, within the 0.4 that its merge entries carry.
 
-The testbench measures both cases and prints ``FIGURE uniform_tuples_per_kilocycle N`` and ``FIGURE skewed_tuples_per_kilocycle N``. Measured in run TBD-RUN: TBD-RUN tuples per 1,000 cycles with keys spread evenly and TBD-RUN with all keys in one group.
+The testbench measures both cases and prints ``FIGURE uniform_tuples_per_kilocycle N`` and ``FIGURE skewed_tuples_per_kilocycle N``. In run function-top the sign-off testbench at the top measures 3,976 tuples per 1,000 cycles with keys spread evenly and 1,160 with all keys in one group.
 
 Memories
 --------
@@ -241,7 +241,7 @@ mode       period  ``scan_en``         use
 
 Setup is checked at the SS corner (0.63 V, 100 C) and hold at SS and at FF (0.77 V, 0 C), with 30 ps setup and 8 ps hold uncertainty, 5% on-chip variation on cells and nets, and the 10% macro derate above. The TT corner (0.70 V, 25 C) is not used for timing sign-off and serves the hand-off views.
 
-Register banks with one load enable and 16 or more bits are clock gated through ``rdx_clock_gate``, which wraps the kit's ICG cell and connects ``scan_en`` to its test enable (SE). All gates are therefore open during shift. Wherever a gated bank has a reset value, the gate's enable includes the local reset, because a gated bank with a synchronous reset would otherwise see no clock edge during reset. Each partition builds its own clock tree from its ``clk`` pin, and the top balances its tree to the partitions' ``clk`` pins against their insertion delay, so that the registers at both ends of a channel see one clock. The SRAM clock pins are balanced with the registers that drive and capture them. Measured in run TBD-RUN: insertion delay TBD-RUN ps in the splitter, TBD-RUN ps in the group and TBD-RUN ps at the top.
+Register banks with one load enable and 16 or more bits are clock gated through ``rdx_clock_gate``, which wraps the kit's ICG cell and connects ``scan_en`` to its test enable (SE). All gates are therefore open during shift. Wherever a gated bank has a reset value, the gate's enable includes the local reset, because a gated bank with a synchronous reset would otherwise see no clock edge during reset. Each partition builds its own clock tree from its ``clk`` pin, and the top balances its tree to the partitions' ``clk`` pins against their insertion delay, so that the registers at both ends of a channel see one clock. The SRAM clock pins are balanced with the registers that drive and capture them. Clock insertion delay is measured once the clock trees are built, and no tree has been built yet.
 
 Every signal that crosses a partition edge is launched by a register next to its pin and crosses one channel, or enters the merge band. The cycle is divided between the levels as below, and the partition constraints hold each side to its part.
 
@@ -249,13 +249,26 @@ Every signal that crosses a partition edge is launched by a register next to its
 part of the cycle at a partition edge                                            ps   constraint
 ===============================================================================  ===  ===================
 driving level, from its clock to its output pin                                  350  output delay 650 ps
-wire between the two pins                                                        50
+wire between the two pins, across a channel of 12 um                             50
 receiving level, from its input pin to its register, with setup and uncertainty  600  input delay 400 ps
 ===============================================================================  ===  ===================
 
-At the top, the west inputs arrive 450 ps after the clock and the west outputs have 450 ps outside the block, because the link adapter abuts the west edge. The east outputs have 500 ps outside, for the longer route to their adapter. The splitter takes its west ports with 475 ps of input delay, which adds 25 ps for the crossing of the die margin.
+At the top, the west inputs arrive 450 ps after the clock and the west outputs have 450 ps outside the block, because the link adapter abuts the west edge. The east outputs have 500 ps outside, for the longer route to their adapter. The splitter's west ports have 475 ps of input and output delay, which is the die's 450 ps plus 25 ps to cross the 4 um die margin.
 
-The bank read cycle holds the macro's output, the wire across the bank row, the interleave mux and the egress register. The budget below is at SS. Measured in run TBD-RUN: placed slack TBD-RUN ps on this path.
+The delays of the partition ports follow from this division, with those of ``shift`` against its 10 ns period.
+
+===========================================  ===================  ====================  ==========
+partition ports                              input delay, func    output delay, func    ``shift``
+===========================================  ===================  ====================  ==========
+``ingress_*`` and ``egress_*`` of the group  400 ps               650 ps                5,000 ps
+``link0_`` to ``link3_`` of the splitter     400 ps               650 ps                5,000 ps
+``west_*`` of the splitter                   475 ps               475 ps                5,000 ps
+``rst_n``, ``scan_en``                       500 ps                                     5,000 ps
+``scan_in``                                  500 ps                                     5,500 ps
+``scan_out``                                                      650 ps                5,500 ps
+===========================================  ===================  ====================  ==========
+
+The bank read cycle holds the macro's output, the wire across the bank row, the interleave mux and the egress register. The budget below is at SS. The placed slack on this path is measured in run place-rdx_group, and its figure is in the run record.
 
 ===========================================================================  =====
 bank read cycle                                                              ps
@@ -269,7 +282,7 @@ margin                                                                       440
 period                                                                       1,000
 ===========================================================================  =====
 
-The hash stage holds the fan-out of each key bit to its rows (24 to 42 of them), the parity tree and the rotation. Measured in run TBD-RUN: placed slack TBD-RUN ps on this path.
+The hash stage holds the fan-out of each key bit to its rows (24 to 42 of them), the parity tree and the rotation. Its worst placed path, from a west port register to a fine radix register, has a slack of +0.4 ps in run place-rdx_splitter.
 
 ===========================================================  ===
 hash stage                                                   ps
@@ -284,6 +297,16 @@ setup uncertainty                                            30
 margin                                                       330
 ===========================================================  ===
 
+Placed timing is checked at SS with placement parasitics, an ideal clock, 5% on-chip variation and the 10% derate on the SRAMs. Hold at FF is checked once the clock trees are built and has not been run yet.
+
+================  ====================  =================  ===================
+level             run                   worst setup slack  total negative slack
+================  ====================  =================  ===================
+``rdx_group``     place-rdx_group       +11.8 ps           0
+``rdx_splitter``  place-rdx_splitter    +0.1 ps            0
+``fritzlar_rdx``  place-fritzlar_rdx    +13.8 ps           0
+================  ====================  =================  ===================
+
 Reset
 -----
 
@@ -294,15 +317,15 @@ Scan
 
 Scan flip-flops are swapped in after synthesis and stitched by location, two chains in each partition instance and two in the top logic, 12 in all. Chains 0 and 1 belong to the splitter, chains 2i+2 and 2i+3 to ``u_group<i>``, and chains 10 and 11 to the top logic. A chain never ends on the first stage of the reset synchronizer. The SRAMs are not in any chain. The four group instances have identical chains, since they are one layout.
 
-======  ==========================  ============================  =======================
-chains  level                       flip-flops a chain, estimate  measured in run TBD-RUN
-======  ==========================  ============================  =======================
-0, 1    ``rdx_splitter``            5,500                         TBD-RUN
-2 to 9  ``rdx_group``, two a copy   2,300                         TBD-RUN
-10, 11  ``fritzlar_rdx`` top logic  2,700                         TBD-RUN
-======  ==========================  ============================  =======================
+======  ==========================  ============================  ==================================
+chains  level                       flip-flops a chain, estimate  flip-flops, run place-fritzlar_rdx
+======  ==========================  ============================  ==================================
+0, 1    ``rdx_splitter``            5,500                         5,852 and 5,851
+2 to 9  ``rdx_group``, two a copy   2,300                         2,430 and 2,429
+10, 11  ``fritzlar_rdx`` top logic  2,700                         3,443 and 3,443
+======  ==========================  ============================  ==================================
 
-At 100 MHz the longest chain loads in about 55 us.
+At 100 MHz the longest chain loads in about 59 us. The chains have not yet been simulated in shift.
 
 Floorplan
 ---------
@@ -321,13 +344,27 @@ Floorplan
       +---------------------------------------------------------------+
                      south edge: clk, rst_n, scan
 
-The four groups stand in one row, all in orientation R0 at one pitch, and one outline, pin order and constraint set serves all four. Each group's ingress pins face the splitter across a horizontal channel of 12 um, and its egress pins face the merge band. Links and line buses cross straight on M5 and M7. Plain channels between partitions are at most 12 um wide, and the gap between neighbouring groups carries no bus. The top outline is about 1.6 times as wide as tall. The outlines below are first estimates. Measured in run TBD-RUN: group TBD-RUN um, splitter band TBD-RUN um and die TBD-RUN um after the first synthesis.
+The four groups stand in one row, all in orientation R0 at one pitch, and one outline, pin order and constraint set serves all four. Each group's ingress pins face the splitter across a horizontal channel of 12 um, and its egress pins face the merge band. Links and line buses cross straight on M5 and M7. Plain channels between partitions are at most 12 um wide, and the gap between neighbouring groups carries no bus. The top outline is about 1.6 times as wide as tall. The outlines derived below are first estimates, and the placed outlines follow them.
 
 The group outline follows from its macros and cells at 52% utilization, which counts macro area with cell area. The macros take 4 x 16.72 x 84 + 4 x 8.36 x 28 = 6,554 um2. The cells take about 3,420 um2, which is 4,600 scan flip-flops at 0.365 um2 (1,680 um2) and about 17,400 other cells at an average of 0.1 um2. Together they need (6,554 + 3,420) / 0.52 = 19,180 um2, or about 96 x 200 um. The width is set by the bank row. The banks stand upright along the north edge in two mirrored pairs, each pair's pin edges facing a common channel of logic, in orientations R180 and MX so that ``rd_out`` lies at the north end next to the egress pins. The row is 4 x 16.72 + 2 x 14 = 94.9 um wide with channels of about 14 um for the hold buffers and the write and read wiring, and the group is about 96 um wide with its core margin. Facing the banks north would need R90 and 4 x 84 um of edge. The FIFO macros sit near the south edge in two mirrored pairs under the bank channels, write pins toward the ingress register.
 
 The splitter band height follows from its flip-flops and from its horizontal tracks, whichever is larger, over a band of about 420 um. Its 11,000 scan flip-flops take 11,000 x 0.365 = 4,010 um2, and with about 8,100 XOR2 at 0.131 um2 and 7,000 selection cells its cells take about 5,800 um2, which needs 11,600 um2 at 50%, or a band of 28 um. The horizontal layers of a partition are M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm), of which M2 is left to the cells, so a band of height h um offers h / 0.048 + h / 0.064 = 36.5 h tracks. The beat of about 550 bits (512 data bits, 4 lane valids, a coarse and a fine field for each lane, and the beat kind) runs the length of the band, and the 520 west pins stand on its west edge. A band of 16 um offers 583 tracks, of which the beat would take 94% and the pins 89%. The band is therefore 32 um tall, where 1,166 tracks leave the beat at 47% and the pins at 45%.
 
 The die height is the splitter band (32 um), the channel (12 um), the group (200 um) and the merge band with its margins (about 28 um), which is 272 um. The merge band is sized by the tracks of its 530-bit path to the east end, which takes 52% of the 1,022 tracks of 28 um, and not by its cells, whose 5,300 flip-flops take only 1,930 um2. The die width is 1.6 x 272 = 435 um. The row of groups takes at most 4 x 96 + 3 x 12 = 420 um, and the remainder at the east end holds the east port pins and their drivers.
+
+The placed outlines are set from the cell area of the first synthesis, with each flip-flop counted as its scan twin, and are those of run place-fritzlar_rdx. Utilization at the floorplan counts cells, taps and macros over the core.
+
+================  ===================  ============  ===================================================
+level             outline (um)         utilization   origin in the die (um)
+================  ===================  ============  ===================================================
+``rdx_group``     97.152 x 201.792     52.9%         x = 4.032 + i x 99.072, y = 53.568 for ``u_group<i>``
+``rdx_splitter``  427.008 x 36.864     50.1%         x = 4.032, y = 4.8
+``fritzlar_rdx``  435.072 x 278.784
+================  ===================  ============  ===================================================
+
+The splitter band is 36.864 um tall, because its synthesized cells need more than the 32 um that its tracks ask for. The channels are 11.904 um and the merge band 11.52 um, and a column of 33.6 um east of ``u_group3`` holds the east register. The die is 1.56 times as wide as tall. Global routing at placement overflows in the north channel and the merge band, where the four line buses converge, and this is open.
+
+In the group the banks stand at y = 110.232 um and x = 1.08, 31.86, 48.58 and 79.352 um, in orientations R180, MX, R180 and MX, which leaves bank channels of 14.06 um. A strip of rows 6.48 um tall above the banks holds the egress register and gives the line bus the M2 and M4 tracks that the banks block. The FIFO macros stand in R180 and MX pairs under the bank channels at y = 8.6 um.
 
 ================  =====  ==================================================================================
 level             edge   pins
@@ -358,13 +395,15 @@ Power enters from the chiplet's microbumps over the engine at a 40 um pitch, wit
 
 The static drop limit of 3% per rail is divided between the levels, because the drop of the top grid and that of a partition add along one path. The top carries the lateral path of up to 40 um from the nearest bump of its net, while a partition only carries the current from its M6 pins down to its rails, which is about 0.2% by estimate.
 
-================  ==========  =======================
-level             drop limit  measured in run TBD-RUN
-================  ==========  =======================
-``fritzlar_rdx``  2.4%        TBD-RUN
-``rdx_splitter``  0.6%        TBD-RUN
-``rdx_group``     0.6%        TBD-RUN
-================  ==========  =======================
+================  ==========
+level             drop limit
+================  ==========
+``fritzlar_rdx``  2.4%
+``rdx_splitter``  0.6%
+``rdx_group``     0.6%
+================  ==========
+
+The static drop of each level is measured by an IR drop run, and none has been made yet.
 
 The drop is computed with 4 mW for each ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64`` at full load, which gives a group 22 mW of macro power. The bank row of a group draws 4 x 4 mW over 4 x 16.72 x 84 = 5,618 um2 of macros, about 2.9 W/mm2. At 0.63 V that is 4.5 A/mm2, and a bump over the bank row, which feeds an area of 2 x 40 x 40 = 3,200 um2 for its net, carries about 15 mA. This is about twice the sustained core power density of 1.4 W/mm2 that Heterogeneous Integration Roadmap, Chapter 22: Interconnects for 2D and 3D Architectures (Section 5.3, Table 9) gives for 2026, and the drop map of the first grid run of the group is read there first.
 
@@ -377,23 +416,27 @@ Size
 
    * - level
      - main structures
-     - cells, estimate
+     - planned cells
      - locked limit
-     - first synthesis, run TBD-RUN
+     - first synthesis, run first-synthesis
    * - ``rdx_group``
      - 4,600 flip-flops (counts 1,536, FIFO side array 1,024, window, ingress and egress registers), 8,000 gates, hold buffers on 1,120 macro inputs
      - 22,000
      - 44,000
-     - TBD-RUN
+     - 22,557 and 8 macros, with 4,859 flip-flops and 141 clock gates
    * - ``rdx_splitter``
-     - 11,000 flip-flops (west buffer 4,400, queues 4,350), 8,100 XOR2 in the hash, 7,000 selection cells, repeaters
-     - 20,000, about 26,000 by its structures
+     - 11,700 flip-flops (west buffer 4,400, queues 4,350), 8,100 XOR2 in the hash, 13,600 AO21 in the read selects, 5,800 inverters after flip-flops, repeaters
+     - about 41,000
      - 40,000
-     - TBD-RUN
+     - 41,348, with 11,703 flip-flops and 32 clock gates
    * - ``fritzlar_rdx`` top logic
-     - 4,200 flip-flops in the merge entries, 1,100 in the arbitration and east registers, reset and repeaters
-     - 11,000
+     - 4,200 flip-flops in the merge entries, 2,700 in the four arbitration registers and the east register, reset and repeaters
+     - about 12,600
      - 22,000
-     - TBD-RUN
+     - 12,638, with 6,886 flip-flops and 13 clock gates
 
-The engine holds about 119,000 placed cells and 32 SRAM macros. ``FINE_PARTITIONS`` is set from the group's own count against 22,000 and not from the total. Where the splitter or the top is off its estimate, its planned size is corrected here with the reason, and the groups do not make up the difference. SLVT cells make up at most 25% of the cells of each level, and LVT cells are unrestricted.
+The engine holds about 144,000 cells at first synthesis and 32 SRAM macros. ``FINE_PARTITIONS`` is set from the group's own count against 22,000 and not from the total, and the group stays at its estimate. Where the splitter or the top is off its estimate, its planned size is corrected here with the reason, and the groups do not make up the difference. SLVT cells make up at most 25% of the cells of each level, and LVT cells are unrestricted.
+
+The splitter is planned at about 41,000 cells, against an estimate of 20,000 and about 26,000 by its structures. The kit's flip-flops have only an inverted output, and about 5,800 inverters follow the splitter's 11,703 flip-flops. The one-hot AND-OR read selects of the west buffer and the word queues take about 13,600 AO21 cells. This is above the splitter's locked limit of 40,000 cells and is an open item. The size check of sign-off allows 1.5 times that limit (60,000).
+
+The top logic is planned at about 12,600 cells, against an estimate of 11,000. The merge keeps one arbitration register for each group, four of about 531 bits, so that the arbitration needs no wide select in front of that register.

@@ -1,3 +1,6 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -39,6 +39,14 @@ REQUIRED_TOOLS = ["signoff", "openroad", "yosys", "verilator", "iverilog", "make
 results = []
 lock = threading.Lock()
 
+# make exports the flow's variables to this script; LIBS among them reaches Verilator's link step in signoff's
+# bench build, so each step starts from the environment without them
+FLOW_EXPORTS = ("LIBS", "LEVEL", "OUT", "THREADS", "PLATFORM", "TECH_LEF", "CELL_LEFS", "RC_FILE", "SITE", "TAP_CELL",
+                "DONT_USE_CELLS", "FLOW_DIR", "SCAN_ENABLE", "SCAN_CHAINS", "PLACE_DENSITY", "ROUTING_LAYERS",
+                "CLOCK_LAYERS", "MAX_FANOUT", "SDC_FUNC", "SDC_SHIFT", "PDN_SCRIPT", "PYTHONPATH", "MACRO_LEFS", "MACRO_LIBS",
+                "MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")
+ENVIRONMENT = {name: value for name, value in os.environ.items() if name not in FLOW_EXPORTS}
+
 
 def verdict_ok(name, returncode, output):
     if returncode != 0:
@@ -54,8 +62,8 @@ def run_stream(steps):
         log = os.path.join(LOGS, name.replace(" ", "_") + ".log")
         start = time.time()
         try:
-            done = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                  timeout=seconds)
+            done = subprocess.run(command, cwd=ROOT, env=ENVIRONMENT, stdout=subprocess.PIPE,
+                                  stderr=subprocess.STDOUT, text=True, timeout=seconds)
             output = done.stdout
             passed = verdict_ok(name, done.returncode, output)
             why = f"exit {done.returncode}"
