@@ -133,8 +133,8 @@ Merge
      - merge entries, two for each group
      - take the line bus of the group below them, granted to the group as credits
    * - 2
-     - arbitration register
-     - round robin over the groups that hold a line while an east credit is held, carried toward the east end
+     - arbitration register, one for each group
+     - takes the head entry of its group when the round robin over the groups that hold a line grants it an east credit, carried toward the east end
    * - 3
      - east register
      - drives the east port from the east end of the merge band
@@ -168,7 +168,7 @@ edge  register                               place
 0     bank read, address taken by the macro  bank row of the group
 1     egress register                        north edge of the group
 2     merge entry                            merge band above the group
-3     arbitration register                   merge band, between the entries and the east end
+3     arbitration register of the group      merge band, between the entries and the east end
 4     east register                          east end of the merge band
 ====  =====================================  ================================================
 

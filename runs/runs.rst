@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the SS corner with 5% OCV and 10% on the SRAMs, at placement with placement parasitics and an ideal clock. Hold is the worst hold slack at SS with an ideal clock. Overflow counts the global-route cells that the congestion report lists after placement. No run has reached routing, so no DRC count exists yet. Area is the standard-cell area of the level's own cells, without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 12 8 8 8 9 6 9
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first-synthesis
+     - d0aafbb
+     - all three
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,890 / 6,464 / 2,619
+   * - place-rdx_group, first
+     - before d0aafbb
+     - rdx_group
+     - placement
+     - -142.1
+     - -162,761
+     - 
+     - 
+     - 
+     - 3,156
+   * - place-rdx_group
+     - bec660a
+     - rdx_group
+     - placement
+     - +11.8
+     - 0
+     - +17.3
+     - 2
+     - 
+     - 3,418
+   * - place-rdx_splitter, first
+     - before d0aafbb
+     - rdx_splitter
+     - placement
+     - -830.0
+     - -5,362,285
+     - 
+     - 
+     - 
+     - 7,428
+   * - place-rdx_splitter, second
+     - before bec660a
+     - rdx_splitter
+     - placement
+     - -51.5
+     - -5,559
+     - 
+     - 
+     - 
+     - 7,828
+   * - place-rdx_splitter
+     - bec660a
+     - rdx_splitter
+     - placement
+     - +0.1
+     - 0
+     - +17.3
+     - 2,104
+     - 
+     - 7,849
+   * - place-fritzlar_rdx
+     - bec660a
+     - fritzlar_rdx
+     - placement
+     - +13.8
+     - 0
+     - +17.6
+     - 17,362
+     - 
+     - 3,622
+   * - function-top
+     - 365d126
+     - fritzlar_rdx
+     - RTL checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
