@@ -137,3 +137,56 @@ pictures:
 	for level in $(LEVELS); do \
 	  $(OPENROAD) -python -exit flow/picture.py build/$$level/3_place.odb runs/$$level.png; \
 	done
+
+# clock tree, routing and the final layout. each stage reports setup at the slow corner and hold at the fast one,
+# a corner a session.
+.PHONY: cts route final
+
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.gds
+
+KLAYOUT ?= klayout
+CORNER_NAME_SS := slow
+CORNER_NAME_FF := fast
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+export GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the SRAMs have no layout in the kit
+export GDS_ALLOW_EMPTY := fake.*
+
+define corner_report
+LIBS="$(CELL_LIBS_$(4))" REPORT_STAGE=$(1)_$(CORNER_NAME_$(4)) REPORT_CORNER=$(4) REPORT_DATABASE=$(2) REPORT_PARASITICS=$(3) \
+	$(STAMP) $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).stamp --log $(OUT)/logs/$(1)_$(CORNER_NAME_$(4)).log \
+	  --outputs $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).summary.txt \
+	  --inputs $(OUT)/$(2) flow/corner_report.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS) $(SDC_FUNC) \
+	  --values $(3) $(4) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/corner_report.tcl
+endef
+
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
+	FAST_LIBS="$(CELL_LIBS_FF)" \
+	$(STAMP) $(OUT)/4_cts.stamp --log $(OUT)/logs/4_cts.log --outputs $@ \
+	  --inputs $< flow/cts.tcl $(FLOW_SCRIPTS) $(TIMING) $(CELL_LIBS_FF) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/cts.tcl
+	$(call corner_report,cts,4_cts.odb,placement,SS)
+	$(call corner_report,cts,4_cts.odb,placement,FF)
+
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb FORCE
+	$(STAMP) $(OUT)/5_route.stamp --log $(OUT)/logs/5_route.log --outputs $@ $(OUT)/5_1_global_route.odb \
+	  --inputs $< flow/route.tcl $(FLOW_SCRIPTS) $(TIMING) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/route.tcl
+	$(call corner_report,route,5_route.odb,extracted,SS)
+	$(call corner_report,route,5_route.odb,extracted,FF)
+
+$(OUT)/6_final.odb: $(OUT)/5_route.odb FORCE
+	$(STAMP) $(OUT)/6_final.stamp --log $(OUT)/logs/6_final.log --outputs $@ $(OUT)/6_final.def \
+	  --inputs $< flow/final.tcl $(FLOW_SCRIPTS) $(PHYSICAL) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/final.tcl
+	$(call corner_report,final,6_final.odb,extracted,SS)
+	$(call corner_report,final,6_final.odb,extracted,FF)
+
+$(OUT)/6_final.gds: $(OUT)/6_final.odb FORCE
+	$(STAMP) $(OUT)/6_final_gds.stamp --log $(OUT)/logs/6_final_gds.log --outputs $@ \
+	  --inputs $(OUT)/6_final.def flow/stream.py $(PHYSICAL) $(GDS_FILES) --values "$(GDS_ALLOW_EMPTY)" \
+	  -- $(KLAYOUT) -zz -r flow/stream.py

@@ -16,7 +16,16 @@ Results of this run::
     Endpoint: east_data[121]_reg
                                   13.8   slack (MET)
 
-Hold at SS with an ideal clock is +17.6 ps. The global-route estimate lists 17,362 overflowing cells: horizontal in the north channel and the merge band, and over the north rows of the groups, where the four line buses of about 525 bits meet the merge, and vertical across the splitter band. Over the partitions the top has only M7, which is vertical. This is open, and decides the next floorplan change: merge queue placed above its own group, and the merge band's height checked against its tracks.
+Hold at SS with an ideal clock is +17.6 ps. The global-route estimate lists 17,362 overflowing cells. Sorted by place (cells, then overflow)::
+
+    horizontal  merge band               1,734   4,373
+    horizontal  north channel            1,843   4,707
+    horizontal  over the groups          6,147   8,869
+    horizontal  splitter band              276   1,049
+    vertical    over the groups          4,289   4,671
+    vertical    splitter band and south  3,073   9,882
+
+The horizontal overflow follows from the merge's structure. Each group has its own arbitration register of about 531 bits, and the east register ORs all four, so four buses of 512 data bits run east along the merge band, about 2,100 wires against roughly 740 horizontal tracks on M2, M4 and M6 in a band of 11.52 um. Over the groups the top has only M7, which is vertical, so the overflow spills into the north channel and the groups' north rows. The next run should carry one bus east: the four selects chained group by group toward the east end, so that any cut of the band crosses one 531-bit bus, and the merge band sized from that bus's tracks. The vertical overflow over the splitter band is not yet diagnosed.
 
 Not checked in this run: paths inside the partitions (the views hold only their port timing), the FF corner, the clock tree, routing, IR drop.
 

@@ -36,3 +36,5 @@ Worst paths of this run are the link outputs (``link3_data[26]``, +0.1 ps agains
 The band is 36.864 um tall, not the plan's 32 um, once the first synthesis gave its real cell area at 50% (design review R5). The global-route estimate lists 2,104 overflowing cells, horizontal, between x = 175 and 300 um, where the 550-bit beat is carried east from the hash logic to the queues. This is open; routability-driven placement and a taller band have not been tried.
 
 Not checked in this run: the FF corner, the clock tree, routing, IR drop.
+
+.. image:: rdx_splitter.png

@@ -62,6 +62,6 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 - No clock tree, routing, GDS, hand-off GDS, netlist, SPEF or SDC yet, so none of timing with parasitics, hold at FF, power, IR drop, DRC, LVS or flat timing has been run.
 - `rdx_splitter` synthesizes to 41,348 cells against the 40,000 planned in its locked limits (sign-off's size check allows 1.5 times that).
-- Global placement of the top shows heavy congestion where the four line buses converge on the merge band, and the splitter band shows horizontal congestion at x = 175 to 300 um (run place-fritzlar_rdx).
+- Global placement of the top overflows 17,362 global-route cells, mostly because the merge's four arbitration registers send four 512-bit buses east along an 11.52 um merge band; the next floorplan carries one bus east (run place-fritzlar_rdx). The splitter band overflows 2,104 cells at x = 175 to 300 um (run place-rdx_splitter).
 - The scan shift simulation through every chain is not written yet.
 - RTL freeze has not been declared.
