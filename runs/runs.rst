@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the SS corner with 5% OCV and 10% on the SRAMs, at placement with placement parasitics and an ideal clock. Hold is the worst hold slack at SS with an ideal clock. Overflow counts the global-route cells that the congestion report lists after placement. No run has reached routing, so no DRC count exists yet. Area is the standard-cell area of the level's own cells, without macros and taps.
+Each row is a run that decided something. Timing is at the SS corner with 5% OCV and 10% on the SRAMs, at placement with placement parasitics and an ideal clock. Hold is the worst hold slack at SS with an ideal clock. Overflow counts the global-route cells that the congestion report lists after placement. DRC is the detailed router's count of violations. Area is the standard-cell area of the level's own cells, without macros and taps.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,16 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 17,362
      - 
      - 3,622
+   * - route-rdx_group
+     - this commit
+     - rdx_group
+     - GDS
+     - +174.7
+     - 0
+     - -41.9 (FF)
+     - 0
+     - 0
+     - 4,013
    * - function-top
      - 365d126
      - fritzlar_rdx

@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set stage $::env(REPORT_STAGE)
+set corner $::env(REPORT_CORNER)
+load_stage $::env(OUT)/$::env(REPORT_DATABASE)
+
+# routed stages are timed on extracted parasitics. report_stage estimates them from placement first, so that
+# estimate is stood down for this session.
+if {$::env(REPORT_PARASITICS) eq "extracted"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  rename estimate_parasitics estimate_parasitics_from_placement
+  proc estimate_parasitics {args} {}
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+report_stage $stage
+
+# hold figures, with the scan enable free as in hold repair
+set hold [sta::worst_slack -min]
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+set shift_hold [sta::worst_slack -min]
+report_checks -path_delay min -group_path_count 3 -digits 1 > [report_path]/$stage.hold_scan.txt
+set handle [open [report_path]/$stage.summary.txt a]
+puts $handle "hold_ps [format %.1f $hold]"
+puts $handle "hold_scan_free_ps [format %.1f $shift_hold]"
+puts $handle "corner $corner"
+puts $handle "parasitics $::env(REPORT_PARASITICS)"
+close $handle
+puts "$stage: worst hold [format %.1f $hold] ps, [format %.1f $shift_hold] ps with the scan enable free"

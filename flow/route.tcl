@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_stage $::env(OUT)/4_cts.odb
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# global route
+# M2 carries the pin access and the rails' vias, so it gets the largest cut. the SRAMs' read data crowds M3 and M4
+# at the bank row.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.15
+set congestion_file [report_path]/global_route.congestion.rpt
+file delete $congestion_file
+report_congestion global_route
+write_db $::env(OUT)/5_1_global_route.odb
+
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > [report_path]/global_route.timing.txt
+puts "global_route: wns [format %.1f $setup_slack] ps"
+
+# detailed routing is worth its time only on a clean global route with setup in reach
+if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
+  error "global route overflows, see $congestion_file"
+}
+if {$setup_slack < -50} {
+  error "setup at global route is [format %.1f $setup_slack] ps, see [report_path]/global_route.timing.txt"
+}
+
+# detailed route, on the global router's M2 to M6 with pin access on M1
+detailed_route -output_drc [report_path]/route.drc.rpt \
+  -droute_end_iter 64 -verbose 1
+set handle [open [report_path]/route.drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "route: $violations violations after detailed route"
+
+write_db $::env(OUT)/5_route.odb
