@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![placed top level](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. Every level is synthesized at full size and placed on its designed floorplan; no level has a clock tree, routing or GDS yet, and `signoff` has been run on the RTL checks and the early constraint checks only.
+The design is **not signed off**. Every level is synthesized at full size and placed on its designed floorplan. The group also has a clock tree, routing and a GDS, with no routing violations but hold missed by 41.9 ps at FF (run route-rdx_group); the splitter and the top are placed only. `signoff` has been run on the RTL checks and the early constraint checks.
 
 ## Targets and results
 
@@ -24,7 +24,8 @@ Placed timing is at the SS corner with placement parasitics, an ideal clock, 5% 
 | top outline | about 1.6 to 1 | 435.072 x 278.784 um, 1.56 to 1 | place-fritzlar_rdx |
 | SLVT share | at most 25% of cells | 0% | place-fritzlar_rdx |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | set in the flow; not routed yet | |
-| hold at FF, static IR drop (3%), DRC, LVS | | not run yet | |
+| hold at FF | 8 ps uncertainty | group -41.9 ps after routing, on SRAM inputs | route-rdx_group |
+| static IR drop (3%), DRC, LVS | | not run yet | |
 
 ## Tools
 
@@ -42,7 +43,7 @@ The test command is `make ci`. It runs, in two streams:
 
 and ends with one line `N passed, N failed`.
 
-A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF.
+A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. For the group, `make cts`, `make route` and `make final LEVEL=rdx_group` continue to `4_cts.odb`, `5_route.odb`, `6_final.odb` and `6_final.gds`. `make pictures` draws `runs/<level>.png`.
 
 ## Contents
 
@@ -60,7 +61,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 ## Open items
 
-- No clock tree, routing, GDS, hand-off GDS, netlist, SPEF or SDC yet, so none of timing with parasitics, hold at FF, power, IR drop, DRC, LVS or flat timing has been run.
+- Only the group is routed, and it misses hold at FF by 41.9 ps; the splitter and the top have no clock tree or routing, and no hand-off netlist, SPEF or SDC is written yet, so power, IR drop, DRC, LVS and flat timing have not been run.
 - `rdx_splitter` synthesizes to 41,348 cells against the 40,000 planned in its locked limits (sign-off's size check allows 1.5 times that).
 - Global placement of the top overflows 17,362 global-route cells, mostly because the merge's four arbitration registers send four 512-bit buses east along an 11.52 um merge band; the next floorplan carries one bus east (run place-fritzlar_rdx). The splitter band overflows 2,104 cells at x = 175 to 300 um (run place-rdx_splitter).
 - The scan shift simulation through every chain is not written yet.
