@@ -56,6 +56,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# slot 0 holds a tuple in every tuple word and none in a marker, so kind alone tells it
+[[allow]]
+what = "unread_input"
+names = ["ingress_slot_valid[0]"]
+reason = "slot 0 of a link word is valid exactly when the word carries tuples, which ingress_kind already gives"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

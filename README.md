@@ -23,6 +23,7 @@ Placed timing is at the SS corner with placement parasitics, an ideal clock, 5% 
 | channels between partitions | at most 12 um | 11.904 um | place-fritzlar_rdx |
 | top outline | about 1.6 to 1 | 435.072 x 278.784 um, 1.56 to 1 | place-fritzlar_rdx |
 | SLVT share | at most 25% of cells | 0% | place-fritzlar_rdx |
+| scan chains | two a partition instance, two for the top logic | 12 chains; shift simulation passes on every chain of the placed netlists (tests/scan) | scan-shift |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | set in the flow; not routed yet | |
 | hold at FF | 8 ps uncertainty | group -41.9 ps after routing, on SRAM inputs | route-rdx_group |
 | static IR drop (3%), DRC, LVS | | not run yet | |
@@ -64,5 +65,4 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 - Only the group is routed, and it misses hold at FF by 41.9 ps; the splitter and the top have no clock tree or routing, and no hand-off netlist, SPEF or SDC is written yet, so power, IR drop, DRC, LVS and flat timing have not been run.
 - `rdx_splitter` synthesizes to 41,348 cells against the 40,000 planned in its locked limits (sign-off's size check allows 1.5 times that).
 - Global placement of the top overflows 17,362 global-route cells, mostly because the merge's four arbitration registers send four 512-bit buses east along an 11.52 um merge band; the next floorplan carries one bus east (run place-fritzlar_rdx). The splitter band overflows 2,104 cells at x = 175 to 300 um (run place-rdx_splitter).
-- The scan shift simulation through every chain is not written yet.
 - RTL freeze has not been declared.
