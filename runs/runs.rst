@@ -97,6 +97,16 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 4,013
+   * - signoff-rdx_group
+     - 9ac44da
+     - rdx_group
+     - sign-off
+     - -14.3
+     - 
+     - -16.8 (FF)
+     - 0
+     - 0
+     - 4,013
    * - function-top
      - 365d126
      - fritzlar_rdx

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![placed top level](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. Every level is synthesized at full size and placed on its designed floorplan. The group also has a clock tree, routing and a GDS, with no routing violations but hold missed by 41.9 ps at FF (run route-rdx_group); the splitter and the top are placed only. `signoff` has been run on the RTL checks and the early constraint checks.
+The design is **not signed off**. Every level is synthesized at full size and placed on its designed floorplan. The group also has a clock tree, routing and a GDS, with no routing violations but hold missed by 41.9 ps at FF (run route-rdx_group); the splitter and the top are placed only. The first whole `signoff` run of the group passes 21 checks, DRC and LVS among them, and fails structure, gate simulation, slack, clocks, electrical rules, IR drop and record (run signoff-rdx_group); each stands in signoff/pending with its figure. The splitter and the top have had the RTL checks and the early constraint checks only.
 
 ## Targets and results
 
@@ -26,7 +26,8 @@ Placed timing is at the SS corner with placement parasitics, an ideal clock, 5% 
 | scan chains | two a partition instance, two for the top logic | 12 chains; shift simulation passes on every chain of the placed netlists (tests/scan) | scan-shift |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | set in the flow; not routed yet | |
 | hold at FF | 8 ps uncertainty | group -41.9 ps after routing, on SRAM inputs | route-rdx_group |
-| static IR drop (3%), DRC, LVS | | not run yet | |
+| static IR drop | 0.6% in each partition, 2.4% at the top | group 1.44% VDD, 1.50% VSS | signoff-rdx_group |
+| DRC, LVS | no error beyond a stock block's | group passes both | signoff-rdx_group |
 
 ## Tools
 
