@@ -129,7 +129,7 @@ def limits(level):
     return routing["top_layer"], routing["top_supply_layer"]
 
 
-# database helpers
+# database access
 
 class Database:
 
