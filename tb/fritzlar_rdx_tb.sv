@@ -586,6 +586,29 @@ module fritzlar_rdx_tb;
     end
   endtask
 
+  // the last partition has every radix bit set and partition 0 none, so each lane sees both values of every
+  // bit that the fields select
+  task automatic sweep_traffic();
+    source.key_mode = KEYS_PARTITION;
+    source.target_partition = PARTITIONS - 1;
+    send_data(4'b1111);
+    source.target_partition = 0;
+    send_data(4'b1111);
+    source.key_mode = KEYS_SPREAD;
+    send_data(4'b1111);
+  endtask
+
+  // every coarse and fine position, on the hash and on the raw key
+  task automatic position_sweep();
+    east_mode = EAST_PROMPT;
+    for (int position = 0; position < 64; position++) begin
+      send_set_radix(6'(position), 6'(position + 21), 1'b1);
+      sweep_traffic();
+      send_set_radix(6'(position + 42), 6'(position), 1'b0);
+      sweep_traffic();
+    end
+  endtask
+
   task automatic test_config();
     east_mode = EAST_RANDOM;
     grant_percent = 60;
@@ -630,6 +653,8 @@ module fritzlar_rdx_tb;
     source.choose_hot(6, 4'b1111);
     hot_traffic(14);
     wait_cycles(80);
+
+    position_sweep();
 
     // back to the reset fields
     send_set_radix(RESET_CONFIG.coarse_position, RESET_CONFIG.fine_position, RESET_CONFIG.hash_enable);
