@@ -16,7 +16,7 @@ RTL_FILES ?= $(RTL_$(LEVEL))
 export LEVEL OUT THREADS PLATFORM TECH_LEF CELL_LEFS RC_FILE SITE TAP_CELL DONT_USE_CELLS
 export FLOW_DIR := flow
 export SCAN_ENABLE := scan_en
-export SCAN_CHAINS PLACE_DENSITY ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT
+export SCAN_CHAINS SCAN_ORDER PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export PDN_SCRIPT := $(PDN)
@@ -66,17 +66,17 @@ $(OUT)/1_synth.v: $(CELL_LIBS_SS) FORCE
 
 $(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(PARTITION_LEFS) FORCE
 	$(STAMP) $(OUT)/2_floorplan.stamp --log $(OUT)/logs/2_floorplan.log --outputs $@ \
-	  --inputs $< flow/floorplan.py flow/geometry.py flow/scan.py $(PDN) $(FLOW_SCRIPTS) $(PHYSICAL) $(TIMING) \
+	  --inputs $< flow/floorplan.py flow/geometry.py flow/scan.py $(FLOORPLAN_HOOK) $(PDN) $(FLOW_SCRIPTS) $(PHYSICAL) $(TIMING) \
 	  -- $(OPENROAD) -python -exit flow/floorplan.py
 
 $(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb FORCE
 	$(STAMP) $(OUT)/3_1_global_place.stamp --log $(OUT)/logs/3_1_global_place.log --outputs $@ \
-	  --inputs $< flow/global_place.tcl $(FLOW_SCRIPTS) $(TIMING) \
+	  --inputs $< flow/global_place.tcl $(FLOW_SCRIPTS) $(TIMING) --values "place args: $(GLOBAL_PLACE_ARGS)" \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/global_place.tcl
 
 $(OUT)/3_2_scan.odb: $(OUT)/3_1_global_place.odb FORCE
 	$(STAMP) $(OUT)/3_2_scan.stamp --log $(OUT)/logs/3_2_scan.log --outputs $@ $(OUT)/scan_chains.json \
-	  --inputs $< flow/scan.py \
+	  --inputs $< flow/scan.py --values "scan order: $(SCAN_ORDER)" \
 	  -- $(OPENROAD) -python -exit flow/scan.py
 
 $(OUT)/3_place.odb: $(OUT)/3_2_scan.odb FORCE

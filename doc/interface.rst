@@ -386,7 +386,7 @@ Link word, splitter port ``link<i>_`` to group port ``ingress_``:
      - 1
      - one ingress FIFO entry freed
 
-Marker words, and the slots of a word that hold no tuple, carry zeros in ``data`` and ``fine``, except the status read's fine partition. A beat with 1 or 2 tuples for a group becomes one word for it, with 3 or 4 two words, the lower lanes first. The splitter starts each link with 64 credits, one for each FIFO entry.
+Marker words, and the slots of a word that hold no tuple, carry zeros in ``data`` and ``fine``, except the status read's fine partition. While ``valid`` is low, and from a reset until the first word, the other link signals carry no meaning and the group ignores them. A group reads only bit 1 of ``slot_valid``, since bit 0 is set on every tuple word and a marker is known by its ``kind``. A beat with 1 or 2 tuples for a group becomes one word for it, with 3 or 4 two words, the lower lanes first. The splitter starts each link with 64 credits, one for each FIFO entry.
 
 Line bus, group port ``egress_`` to the merge:
 

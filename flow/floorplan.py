@@ -1,3 +1,4 @@
+import importlib
 import os
 import sys
 
@@ -151,6 +152,11 @@ if level == "fritzlar_rdx":
 tcl(f"tapcell -distance 25 -tapcell_master {environment['TAP_CELL']} -endcap_master {environment['TAP_CELL']} "
     f"-halo_width_x 2 -halo_width_y 2")
 tcl(f"source {environment['PDN_SCRIPT']}")
+
+# a level's own placement regions and placed cells, clear of the taps
+if environment.get("FLOORPLAN_HOOK"):
+    hook = importlib.import_module(os.path.splitext(os.path.basename(environment["FLOORPLAN_HOOK"]))[0])
+    hook.apply(block, to_dbu)
 
 design.writeDb(f"{out}/2_floorplan.odb")
 

@@ -91,6 +91,37 @@ def order(flops, start, dbu):
     return walk(lanes[0], True) + walk(lanes[1], False)
 
 
+# a level whose gated registers stand interleaved (SCAN_ORDER=clock) walks its chains a clock net at a time, the
+# nets in order of distance from the start, each out and back. a chain stitched by place alone hops between clock
+# gates at every step, and each hop is a hold path across their skew.
+def order_by_clock(flops, start, dbu):
+    domains = {}
+    for flop in flops:
+        net = flop.findITerm("CLK").getNet()
+        domains.setdefault(net.getName() if net is not None else "", []).append(flop)
+    result = []
+    here = start
+    while domains:
+        def distance(members):
+            x = sum(centre(flop)[0] for flop in members) / len(members)
+            y = sum(centre(flop)[1] for flop in members) / len(members)
+            return abs(x - here[0]) + abs(y - here[1])
+        name = min(domains, key=lambda key: distance(domains[key]))
+        members = domains.pop(name)
+
+        # each net is entered at the end of its long side nearest the chain, since the walk runs out from its start
+        xs = [centre(flop)[0] for flop in members]
+        ys = [centre(flop)[1] for flop in members]
+        if max(xs) - min(xs) >= max(ys) - min(ys):
+            entry = (min(xs) if abs(here[0] - min(xs)) <= abs(here[0] - max(xs)) else max(xs), here[1])
+        else:
+            entry = (here[0], min(ys) if abs(here[1] - min(ys)) <= abs(here[1] - max(ys)) else max(ys))
+        path = order(members, entry, dbu)
+        result += path
+        here = centre(path[-1])
+    return result
+
+
 # through port buffers
 def from_net(net, source):
     for _ in range(4):
@@ -120,7 +151,10 @@ def stitch(block, chains, reset_name):
         members = flops[index * size:(index + 1) * size]
         scan_in = f"scan_in[{chain}]"
         scan_out = f"scan_out[{chain}]"
-        path = order(members, pin_place(block, scan_in), dbu)
+        if os.environ.get("SCAN_ORDER") == "clock":
+            path = order_by_clock(members, pin_place(block, scan_in), dbu)
+        else:
+            path = order(members, pin_place(block, scan_in), dbu)
 
         # the chain ends on the flop nearest its scan_out pin, so that the port path is short in func too. it never
         # ends on the first stage of the reset synchronizer.
