@@ -207,8 +207,8 @@ $(OUT)/%.spef: $(OUT)/%.odb FORCE
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl
 
 # timing ECO on the routed database: slew, hold and setup repaired on its extraction, then the changed nets routed
-# again. the resizer judges the nets that it changes without their wires (EST-0027), so a second round runs on the
-# new extraction. it left 3 slew and 2 capacitance misses at SS in run signoff-rdx_group-second.
+# again. the resizer judges the nets that it changes without their wires (EST-0027), so each round checks its routed
+# result on a new extraction and buffers what is still over its limit, and a second round runs on the new extraction.
 define eco_rule
 $(OUT)/$(2).odb: $(OUT)/$(1).odb $(OUT)/$(1).spef $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" ECO_SOURCE=$(1) ECO_TARGET=$(2) \

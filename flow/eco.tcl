@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set source $::env(OUT)/$::env(ECO_SOURCE)
+set target $::env(OUT)/$::env(ECO_TARGET)
 read_db $source.odb
 
 # both corners in one session, each on the extraction of the routed database. the resizer finds no estimate for the
@@ -38,10 +39,141 @@ proc signal_nets {} {
   }
   return $nets
 }
-set before [signal_nets]
-set placed {}
-foreach instance [$block getInsts] {
-  dict set placed [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+proc instance_places {} {
+  set places {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    dict set places [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+  }
+  return $places
+}
+
+# pins over their slew or capacitance limit at either corner
+proc electrical_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the resizer leaves a net over its limit where its own estimate of the wire is short, as on the line bus over
+# the banks (25 fF routed against about 9 fF estimated, run signoff-rdx_group-second). each net that the extraction
+# still finds over gets a buffer: next to its driver, which then drives only that buffer, or halfway to its loads
+# where the driver is a buffer already.
+proc buffer_violators {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: no pin or port $name, reported over its slew or capacitance limit"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      puts "eco: [get_full_name $net] is a [$db_net getSigType] net and keeps its miss at $name"
+      continue
+    }
+    dict set nets [$db_net getName] $net
+  }
+
+  set count 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: $name has no driving cell and keeps its miss"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {[string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      set loads 0
+      set load_x 0
+      set load_y 0
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lassign [[$iterm getInst] getLocation] pin_x pin_y
+          incr load_x $pin_x
+          incr load_y $pin_y
+          incr loads
+        }
+      }
+      if {$loads} {
+        set x [expr {($x + $load_x / $loads) / 2}]
+        set y [expr {($y + $load_y / $loads) / 2}]
+      }
+    }
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew
+    incr count
+  }
+  puts "eco: $count nets over their slew or capacitance limit buffered"
+}
+
+# detailed route, again where a pin is left without an access point
+# on a routed database the router can stop with DRT-1231 at a pin of a net that the ECO did not touch, whose own
+# wires block it. the wires of each such pin's net are destroyed and routed again from their guides, and a pin that
+# fails twice frees the signal nets of all its cell's pins. a few attempts are allowed, and any other error stops
+# the stage.
+proc detailed_route_with_retries {name} {
+  set block [ord::get_db_block]
+  set report [report_path]/$name.drc.rpt
+  set log [report_path]/$name.route.log
+  set failed {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set command [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set handle [open $log]
+    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $pins]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set instance [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$instance eq "NULL"} {
+        error "eco: detailed route stopped at $pin, which is no pin of the database"
+      }
+      set iterm [$instance findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped at $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+      if {[dict exists $failed $pin]} {
+        foreach other [$instance getITerms] {
+          set net [$other getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      dict set failed $pin 1
+    }
+    dict for {net_name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access point (DRT-1231),\
+      [dict size $nets] of their nets to route again"
+  }
+  error "eco: detailed route still stops at pins without access point after [expr {$attempt - 1}] attempts"
 }
 
 # the route stage's layer adjustments, for the nets routed again
@@ -55,53 +187,80 @@ if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(GLOBAL_ROUTE_TCL)
 }
 
-global_route -start_incremental
-puts "eco: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+# a round repairs on the source's extraction. nets that are still over their slew or capacitance limit on the
+# extraction of the routed result get a second pass, since the resizer judged the nets that it changed without
+# their wires.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set before [signal_nets]
+  set placed [instance_places]
+  global_route -start_incremental
+  puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+    [format %.1f [sta::worst_slack -min]] ps"
 
-# slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use {HB*xp67_ASAP7_75t_*}
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+  # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  repair_design -slew_margin 10 -cap_margin 10
+  buffer_violators
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# only new and resized cells are legalized. the others are locked for the step and placed again after it.
-set locked {}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
-  }
-}
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-
-# wires of nets whose pins changed, moved or were resized are routed again
-set after [signal_nets]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # only new and resized cells are legalized. the others are locked for the step and placed again after it.
+  set locked {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
     }
-    incr rerouted
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  # wires of nets whose pins changed, moved or were resized are routed again
+  set after [signal_nets]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: pass $pass, $rerouted nets to route again"
+  global_route -end_incremental
+  if {$rerouted == 0} {
+    break
+  }
+  detailed_route_with_retries $::env(ECO_TARGET)
+  set handle [open [report_path]/$::env(ECO_TARGET).drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  puts "eco: pass $pass, $violations violations after detailed route"
+  write_db $target.odb
+
+  # extraction in a session of its own, since extract_parasitics drops the router's patches from the database
+  exec env EXTRACT_DATABASE=$target.odb EXTRACT_SPEF=$target.pass.spef openroad -no_init -no_splash \
+    -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $target.pass.spef
+  read_spef -corner fast $target.pass.spef
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set misses [llength [electrical_violators]]
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  puts "eco: pass $pass after routing, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+    [format %.1f [sta::worst_slack -min]] ps, $misses pins over their slew or capacitance limit"
+  if {$misses == 0} {
+    break
   }
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc [report_path]/$::env(ECO_TARGET).drc.rpt -droute_end_iter 64 -verbose 1
-set handle [open [report_path]/$::env(ECO_TARGET).drc.rpt]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
-puts "eco: $violations violations after detailed route"
 
-write_db $::env(OUT)/$::env(ECO_TARGET).odb
+write_db $target.odb

@@ -50,6 +50,52 @@ if {[llength $sram_masters]} {
     add_pdn_connect -grid sram -layers {M4 M5}
   }
 
+  # channel ends
+  # rows between two banks stop 2 um short of each bank, and the regular straps can leave such an end up to 4.4 um
+  # of thin rail from its nearest via, where the clock buffers of the bank clock pins sit (0.70% of drop at (67.9,
+  # 128.8), run signoff-rdx_group-second). an end farther than a quarter pitch from the regular straps gets a pair
+  # of its own just inside it, which leaves it no worse than a rail between two straps.
+  set block [ord::get_db_block]
+  set core_x [[$block getCoreArea] xMin]
+  set banks {}
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] in $wide} {
+      lappend banks [$instance getBBox]
+    }
+  }
+  set ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach bank $banks {
+      if {[$box yMin] >= [$bank yMax] || [$box yMax] <= [$bank yMin]} {
+        continue
+      }
+      set west_gap [expr {[$box xMin] - [$bank xMax]}]
+      set east_gap [expr {[$bank xMin] - [$box xMax]}]
+      if {$west_gap >= 0 && $west_gap < 3 * $dbu} {
+        dict set ends [expr {([$box xMin] - $core_x) / double($dbu)}] west
+      }
+      if {$east_gap >= 0 && $east_gap < 3 * $dbu} {
+        dict set ends [expr {([$box xMax] - $core_x) / double($dbu)}] east
+      }
+    }
+  }
+  set pair 0.312
+  dict for {end side} $ends {
+    set regular [expr {0.3 + 5.4 * floor(($end - 0.3) / 5.4)}]
+    if {$side eq "west"} {
+      set distance [expr {$regular + 5.4 - $end}]
+      set offset [expr {$end + 0.1}]
+    } else {
+      set distance [expr {$end - $regular - $pair}]
+      set offset [expr {$end - $pair - 0.25}]
+    }
+    if {$distance > 1.35} {
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+      puts "pdn: strap pair at the $side end of the bank rows at [format %.3f [expr {$end + $core_x / double($dbu)}]] um"
+    }
+  }
+
   # the core straps cross a macro narrower than two of their pitches with one or two pairs, and its 10 mA then
   # crowds into their vias. straps of its own at 1.08 um give every M4 rail of it six or more vias.
   if {[llength $narrow]} {

@@ -137,3 +137,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 3,993
+   * - signoff-rdx_group-third
+     - see the run record
+     - rdx_group
+     - sign-off
+     - +12.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 3,997
