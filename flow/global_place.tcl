@@ -8,9 +8,9 @@ if {[info exists ::env(GLOBAL_PLACE_ARGS)]} {
 }
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$extra_args
 
-# cells that the floorplan placed as firm anchors join legalization from here
+# standard cells that the floorplan placed as firm anchors join legalization from here; macros and partitions stay
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -1,4 +1,5 @@
 import collections
+import os
 import re
 import sys
 
@@ -286,12 +287,19 @@ def place_port(block, rows, to_dbu):
     print(f"west port: {count} registers beside their pins")
 
 
+# SPLITTER_ANCHORS names what stands anchored besides the link registers: "slices" adds the queues and the buffer,
+# "port" the west port registers. with the slices, global routing overflowed by 36,502 against 1,138 for the freely
+# placed band, and the west port anchored raised the cuts at global placement from about 1,300 to 1,600
+# (route-rdx_splitter), so by default only the link registers stand at their pins.
 def apply(block, to_dbu):
+    anchors = os.environ.get("SPLITTER_ANCHORS", "").split()
     rows = Rows(block)
     north = rows.rows[-LINK_ROWS:]
     middle = rows.rows[-LINK_ROWS - QUEUE_ROWS:-LINK_ROWS]
     south = rows.rows[:-LINK_ROWS - QUEUE_ROWS]
     link_places = place_links(block, rows, north)
-    place_queues(block, rows, middle, link_places, to_dbu)
-    place_buffer(block, rows, south, to_dbu)
-    place_port(block, rows, to_dbu)
+    if "slices" in anchors:
+        place_queues(block, rows, middle, link_places, to_dbu)
+        place_buffer(block, rows, south, to_dbu)
+    if "port" in anchors:
+        place_port(block, rows, to_dbu)

@@ -12,8 +12,15 @@ PDN := flow/pdn_partition.tcl
 # global routing with the splitter's own layer cuts
 GLOBAL_ROUTE_TCL := flow/global_route_splitter.tcl
 
-# placement regions of the band
+# link registers placed at their pins
 FLOORPLAN_HOOK := flow/splitter_regions.py
 
-# chains walk one clock net at a time: the west buffer's bit slices put its 8 gated entries side by side
+# the placer spreads the band by its congestion estimate too
+GLOBAL_PLACE_ARGS := -routability_driven
+
+# chains walk one clock net at a time: stitched by place alone they hopped between the gated entries of the west
+# buffer and the queues at every step, which took 9,350 hold buffers after the tree
 SCAN_ORDER := clock
+
+# registers anchored besides the link registers (flow/splitter_regions.py): none
+SPLITTER_ANCHORS :=
