@@ -19,6 +19,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports east_*]
 
+# the partitions' views give their input pins no slew limit, so the kit's 320 ps is set on the whole design. long
+# nets into a partition pin otherwise stay unbuffered.
+set_max_transition 320 [current_design]
+
 set outside [at_mean_arrival clk]
 
 # west port, the link adapter abuts the west edge

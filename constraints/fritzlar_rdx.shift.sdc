@@ -18,6 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# the partitions' views give their input pins no slew limit, so the kit's 320 ps is set on the whole design. long
+# nets into a partition pin otherwise stay unbuffered.
+set_max_transition 320 [current_design]
+
 set outside [at_mean_arrival clk]
 
 # every port, half the shift period on each side

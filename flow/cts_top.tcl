@@ -67,10 +67,110 @@ foreach iterm $partition_pins {
   $iterm disconnect
 }
 
-# tree of the top's registers
+proc is_register {instance} {
+  return [regexp {^(SDFH|DFF)} [[$instance getMaster] getName]]
+}
+
+# free registers
+# the registers that no clock gate drives are scattered from the reset synchronizer in the south-west corner to the
+# east column. on the tree they spread about 300 ps at FF and took 6,600 hold buffers (run place-fritzlar_rdx-chain),
+# so they leave the port net here and are hung on clock nets near them once the tree stands.
+set free_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [is_register [$iterm getInst]]} {
+    lappend free_pins $iterm
+  }
+}
+foreach iterm $free_pins {
+  $iterm disconnect
+}
+
+proc new_buffer {name x y input output {master ""}} {
+  if {$master eq ""} {
+    set master $::buffer_master
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# trunk
+# the registers' clock runs from the port up the west margin and east along the merge band, a buffer every 40 um,
+# and each clock gate takes it from the trunk beside it. the tree builder's trunk crossed the groups on long wires that
+# its buffers could not place beside: its branches, balanced at SS, lay 60 ps apart at FF, and hold repair ran out
+# of buffers. built of buffers alone, every branch scales alike between corners.
 set clock_buffer BUFx12_ASAP7_75t_L
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+set gates {}
+foreach iterm [$port_net getITerms] {
+  set instance [$iterm getInst]
+  if {![string match "ICG*" [[$instance getMaster] getName]]} {
+    error "[$instance getName] is neither a clock gate, a register nor a partition on the clock port"
+  }
+  lappend gates $iterm
+}
+if {![llength $gates]} {
+  error "no clock gate on [$port_net getName]"
+}
+set band_y 0
+set east_x 0
+foreach iterm $gates {
+  set box [[$iterm getInst] getBBox]
+  incr band_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set east_x [expr {max($east_x, [$box xMax])}]
+}
+set band_y [expr {$band_y / [llength $gates]}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+set trunk_step [expr {40 * $dbu}]
+set trunk {}
+set input $port_net
+foreach {from to} [list [list $port_x $port_y] [list $port_x $band_y] [list $port_x $band_y] [list $east_x $band_y]] {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set output [new_clock_net clknet_trunk_[llength $trunk]]
+    new_buffer clkbuf_trunk_[llength $trunk] $x $y $input $output
+    lappend trunk [list $output $x $y]
+    set input $output
+  }
+}
+foreach iterm $gates {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach stage $trunk {
+    lassign $stage net stage_x stage_y
+    set distance [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+}
+puts "trunk: [llength $trunk] buffers to [llength $gates] clock gates"
+
+# trees behind the gates
+set gated_nets {}
+foreach iterm $gates {
+  lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+}
+set gated_names [join [lmap net $gated_nets {$net getName}]]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets $gated_names \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -balance_levels -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
@@ -78,10 +178,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # branches
-# the tree builder balances the clock gates' branches against the registers that no gate drives coarsely. it left
-# the free registers about 100 ps ahead of the gated ones at SS and the gated branches 60 ps apart, which took 6,600
-# hold buffers. every branch gets buffers at its root, in front of its gate or of the free registers' subtree,
-# until its registers are within 10 ps of the latest branch.
+# the gates nearer the port take the trunk earlier. every gate gets buffers in front of its clock pin until its
+# registers are within 10 ps of the latest branch.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -111,8 +209,10 @@ proc mean_arrival {pins} {
 }
 
 # a buffer in front of an input pin, beside its instance
-proc delay_pin {iterm name} {
+set ::delay_index 0
+proc delay_pin {iterm} {
   set block [ord::get_db_block]
+  set name branch_[incr ::delay_index]
   set net [$iterm getNet]
   set delayed [odb::dbNet_create $block clknet_$name]
   $delayed setSigType CLOCK
@@ -124,40 +224,86 @@ proc delay_pin {iterm name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   $iterm connect $delayed
-  estimate_parasitics -placement
+}
+
+# buffers by each item's insert command until its measure reaches its goal, an item being {name measure insert goal}.
+# every round adds as many as the last round's delay a buffer says are missing, then legalizes and estimates the
+# whole design once for all items. measured before legalization, the stacked buffers read the merge band's registers
+# 100 ps early.
+proc grow {items limit} {
+  set state {}
+  foreach item $items {
+    dict set state [lindex $item 0] [dict create added 0 step 0.0 count 0 value 0.0]
+  }
+  set round 0
+  while 1 {
+    detailed_placement
+    estimate_parasitics -placement
+    set pending 0
+    foreach item $items {
+      lassign $item name measure insert goal
+      set value [{*}$measure]
+      set count [dict get $state $name count]
+      if {$count > 0} {
+        dict set state $name step [expr {($value - [dict get $state $name value]) / $count}]
+      }
+      dict set state $name value $value
+      dict set state $name count 0
+      set added [dict get $state $name added]
+      if {$value >= $goal || $added >= $limit} {
+        continue
+      }
+      set step [dict get $state $name step]
+      set count 1
+      if {$step > 1.0} {
+        set count [expr {max(1, min($limit - $added, int(ceil(($goal - $value) / $step))))}]
+      }
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        {*}$insert
+      }
+      dict set state $name count $count
+      dict set state $name added [expr {$added + $count}]
+      incr pending
+    }
+    if {!$pending || [incr round] > 8} {
+      break
+    }
+  }
+  return [dict map {name entry} $state { dict get $entry added }]
 }
 
 set branches {}
 foreach instance [$block getInsts] {
-  if {![regexp {^(SDFH|DFF)} [[$instance getMaster] getName]]} {
+  if {![is_register $instance]} {
     continue
   }
   set gate [gate_of [$instance findITerm CLK]]
-  set branch [expr {$gate eq "" ? "free" : [$gate getName]}]
+  if {$gate eq ""} {
+    continue
+  }
+  set branch [$gate getName]
   if {![dict exists $branches $branch] || [llength [dict get $branches $branch]] < 24} {
     dict lappend branches $branch [get_pins [$instance getName]/CLK]
   }
 }
-set free_root [[$block findNet clk_regs] getFirstOutput]
-if {$free_root eq "NULL"} {
-  error "no root of the free registers' subtree"
+if {![dict size $branches]} {
+  error "no register behind a clock gate"
 }
-set free_root [[$free_root getInst] findITerm A]
+detailed_placement
+estimate_parasitics -placement
 set target 0.0
 dict for {branch pins} $branches {
   set target [expr {max($target, [mean_arrival $pins])}]
 }
-set index 0
+set items {}
 dict for {branch pins} $branches {
-  set root [expr {$branch eq "free" ? $free_root : [[$block findInst $branch] findITerm CLK]}]
-  set added 0
-  while {[mean_arrival $pins] < $target - 10.0 && $added < 16} {
-    delay_pin $root branch_$index
-    incr added
-    incr index
-  }
-  puts "$branch: registers [format %.1f [mean_arrival $pins]] ps at SS against [format %.1f $target] ps, $added\
-    buffers"
+  lappend items [list $branch [list mean_arrival $pins] [list delay_pin [[$block findInst $branch] findITerm CLK]] \
+    [expr {$target - 10.0}]]
+}
+set added [grow $items 16]
+dict for {branch pins} $branches {
+  puts "$branch: registers [format %.1f [mean_arrival $pins]] ps at SS against [format %.1f $target] ps,\
+    [dict get $added $branch] buffers"
 }
 
 proc register_mean {} {
@@ -165,27 +311,20 @@ proc register_mean {} {
 }
 
 proc pin_arrival {iterm} {
-  estimate_parasitics -placement
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [dict get [port_clock::corners $pin] slow]
 }
 
-proc new_buffer {name x y input output {master ""}} {
-  if {$master eq ""} {
-    set master $::buffer_master
-  }
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  return $buffer
-}
-
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
+# a buffer ahead of a chain's first one and beside it, fed from the chain's source net
+proc add_head {key source} {
+  set head $::heads($key)
+  set number [incr ::head_count($key)]
+  set net [new_clock_net clknet_${key}_head_$number]
+  set head_input [$head findITerm A]
+  lassign [$head getLocation] x y
+  $head_input disconnect
+  set ::heads($key) [new_buffer clkbuf_${key}_head_$number $x $y $source $net]
+  $head_input connect $net
 }
 
 # chains
@@ -248,7 +387,9 @@ foreach iterm [$port_net getITerms] {
 if {[llength $roots] != 1} {
   error "[llength $roots] tree roots on [$port_net getName], not one"
 }
-set root_input [lindex $roots 0]
+set ::heads(root) [[lindex $roots 0] getInst]
+set ::head_count(root) 0
+estimate_parasitics -placement
 set needed 0.0
 dict for {name chain} $chains {
   set arrival [pin_arrival [dict get $chain pin]]
@@ -256,50 +397,151 @@ dict for {name chain} $chains {
   set needed [expr {max($needed, $arrival + [dict get $chain delay])}]
 }
 set tree_alone [register_mean]
-set root_buffers 0
-while {[register_mean] < $needed - 10.0 && $root_buffers < 16} {
-  set net [new_clock_net clknet_root_$root_buffers]
-  lassign [[$root_input getInst] getLocation] x y
-  $root_input disconnect
-  set buffer [new_buffer clkbuf_root_$root_buffers $x $y $port_net $net]
-  $root_input connect $net
-  set root_input [$buffer findITerm A]
-  incr root_buffers
-  estimate_parasitics -placement
-}
+set root [list root register_mean [list add_head root $port_net] [expr {$needed - 10.0}]]
+set root_buffers [dict get [grow [list $root] 16] root]
 puts "registers' tree: [format %.1f $tree_alone] ps at SS alone, [format %.1f [register_mean]] ps with\
   $root_buffers buffers ahead of its root, [format %.1f $needed] ps needed by the partitions"
 
 # then each partition's chain grows at its head until its registers are within 10 ps of the top's
-set report {}
-dict for {name chain} $chains {
-  set iterm [dict get $chain pin]
-  set delay [dict get $chain delay]
-  set extra 0
-  set head [dict get $chain head]
-  while {[pin_arrival $iterm] + $delay < [register_mean] - 10.0 && $extra < 30} {
-    set net [new_clock_net clknet_${name}_head_$extra]
-    set head_input [$head findITerm A]
-    lassign [$head getLocation] x y
-    $head_input disconnect
-    set head [new_buffer clkbuf_${name}_head_$extra $x $y $port_net $net]
-    $head_input connect $net
-    incr extra
-  }
-  set arrival [pin_arrival $iterm]
-  set buffers [expr {[dict get $chain count] + $extra}]
-  lappend report [format "%s: clk pin %.1f ps at SS, insertion %.1f ps, registers %.1f ps against %.1f ps at the top's,\
-    %d buffers" $name $arrival $delay [expr {$arrival + $delay}] [register_mean] $buffers]
+proc chain_registers {iterm delay} {
+  return [expr {[pin_arrival $iterm] + $delay}]
 }
+
+set goal [expr {[register_mean] - 10.0}]
+set items {}
+dict for {name chain} $chains {
+  set ::heads($name) [dict get $chain head]
+  set ::head_count($name) 0
+  lappend items [list $name [list chain_registers [dict get $chain pin] [dict get $chain delay]] \
+    [list add_head $name $port_net] $goal]
+}
+set added [grow $items 30]
+dict for {name chain} $chains {
+  dict set chains $name count [expr {[dict get $chain count] + [dict get $added $name]}]
+}
+
+# free registers on taps
+# clusters of at most 16 free registers within 30 um each get a buffer at their centre, fed from an ungated clock net
+# near them: the trunk in the merge band, the partitions' chains in the south-west corner. of the nets within
+# 60 um that arrive early enough the latest is taken, else the nearest, and buffers are added ahead of the cluster's
+# own until it is within 10 ps of the top's registers.
+proc centre {instance} {
+  set box [$instance getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set target [register_mean]
+set goal [expr {$target - 10.0}]
+set items {}
+set free_clusters {}
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set instance [$driver getInst]
+  if {![string match "BUF*" [[$instance getMaster] getName]] || [gate_of [$instance findITerm Y]] ne ""} {
+    continue
+  }
+  set arrival [dict get [port_clock::corners [get_pins [$instance getName]/Y]] slow]
+  lappend taps [list $net {*}[centre $instance] $arrival]
+}
+
+set places {}
+foreach iterm $free_pins {
+  lappend places [list $iterm {*}[centre [$iterm getInst]]]
+}
+set span [expr {30 * $dbu}]
+set clusters {}
+set cluster {}
+foreach place [lsort -integer -index 1 $places] {
+  lassign $place iterm x y
+  if {[llength $cluster]} {
+    lassign [lindex $cluster 0] first x0 y0
+    if {$x - $x0 > $span || abs($y - $y0) > $span || [llength $cluster] >= 16} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+  }
+  lappend cluster $place
+}
+if {[llength $cluster]} {
+  lappend clusters $cluster
+}
+
+set reach [expr {60 * $dbu}]
+set index 0
+foreach cluster $clusters {
+  set x 0
+  set y 0
+  set pins {}
+  foreach place $cluster {
+    lassign $place iterm load_x load_y
+    incr x $load_x
+    incr y $load_y
+    lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+  set x [expr {$x / [llength $cluster]}]
+  set y [expr {$y / [llength $cluster]}]
+  set chosen ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    if {$arrival > $target - 30.0} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set score [expr {$distance <= $reach ? -$arrival : 1e9 + $distance}]
+    if {$chosen eq "" || $score < $best} {
+      set chosen $tap
+      set best $score
+    }
+  }
+  if {$chosen eq ""} {
+    error "no clock net arrives [format %.1f [expr {$target - 30.0}]] ps or earlier for the free registers at\
+      ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+  }
+  set tap [lindex $chosen 0]
+  set net [new_clock_net clknet_free_$index]
+  set ::heads(free_$index) [new_buffer clkbuf_free_$index $x $y $tap $net]
+  set ::head_count(free_$index) 0
+  foreach place $cluster {
+    [lindex $place 0] connect $net
+  }
+  lappend items [list free_$index [list mean_arrival $pins] [list add_head free_$index $tap] $goal]
+  dict set free_clusters free_$index [list [llength $cluster] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [$tap getName] $pins]
+  incr index
+}
+
+set added [grow $items 30]
+dict for {name cluster} $free_clusters {
+  lassign $cluster count x y tap pins
+  puts [format "free registers: %d at (%.1f, %.1f) from %s by %d buffers, %.1f ps at SS against %.1f ps" $count $x $y \
+    $tap [expr {[dict get $added $name] + 1}] [mean_arrival $pins] [register_mean]]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
 file mkdir [report_path]
 set handle [open [report_path]/cts_partition_clock.txt w]
-foreach line $report {
+set mean [port_clock::means]
+dict for {name chain} $chains {
+  set iterm [dict get $chain pin]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set corners [port_clock::corners $pin]
+  set line [format "%s: clk pin %.1f ps at SS and %.1f ps at FF by %d buffers, insertion %.1f ps at SS, registers\
+    %.1f ps against %.1f ps at the top's" $name [dict get $corners slow] [dict get $corners fast] \
+    [dict get $chain count] [dict get $chain delay] [expr {[dict get $corners slow] + [dict get $chain delay]}] \
+    [dict get $mean slow]]
   puts $line
   puts $handle $line
 }
+puts $handle [format "top's registers: mean %.1f ps at SS and %.1f ps at FF" [dict get $mean slow] [dict get $mean fast]]
 close $handle
 
 # port budgets now count from the tree's mean arrival, so the constraints are read again on its parasitics

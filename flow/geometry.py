@@ -289,11 +289,16 @@ def splitter_pins(names):
 
 
 # top pins: west pins face the splitter's west pins, and east pins run along the east edge beside the groups and the
-# merge band. clock, reset and scan enter at the south end of the west margin. their nets reach the splitter's service
-# pins at its west end, and the groups and the top logic up the margin and along the channel, so that none needs to
-# cross a partition and their repeaters find rows all the way. the chains that end furthest north sit furthest west.
+# merge band. clock, reset, scan enable and the chains of the splitter and the top logic enter at the south end of the
+# west margin. their nets reach the splitter's service pins at its west end, and the groups and the top logic up the
+# margin and along the channel, where their repeaters find rows all the way. the chains that end furthest north sit
+# furthest west.
+#
+# each group's own chains enter under that group and cross the splitter band on M7. from the west margin their nets
+# ran up to 400 um along the channel, and scan_in[8] missed setup into u_group3 by 157 ps after the tree.
 
 SOUTH_PINS = (1.5, DIE_WEST_MARGIN - 1.5)
+GROUP_SCAN_SPAN = 3.0
 
 
 # the west pins are the splitter's own places moved by its origin. placed afresh on the die's tracks, the last pin
@@ -309,12 +314,18 @@ def top_pins(names):
         places[name] = ("E", "M4", y)
     scan_in = bus_bits(names, "scan_in")
     scan_out = bus_bits(names, "scan_out")
-    north = [name for chain in reversed(range(2, len(scan_in))) for name in (scan_in[chain], scan_out[chain])]
+    north = [name for chain in reversed(range(10, len(scan_in))) for name in (scan_in[chain], scan_out[chain])]
     splitter = [name for chain in (1, 0) for name in (scan_in[chain], scan_out[chain])]
     service = bus_bits(names, "scan_en") + bus_bits(names, "rst_n") + bus_bits(names, "clk")
     order = north + service + splitter
     for name, x in spread(order, *SOUTH_PINS, "M5").items():
         places[name] = ("S", "M5", x)
+    for index in range(4):
+        chains = (2 * index + 2, 2 * index + 3)
+        group = [name for chain in chains for name in (scan_in[chain], scan_out[chain])]
+        middle = group_origin(index)[0] + GROUP_WIDTH / 2
+        for name, x in spread(group, middle - GROUP_SCAN_SPAN / 2, middle + GROUP_SCAN_SPAN / 2, "M5").items():
+            places[name] = ("S", "M5", x)
     return places
 
 

@@ -4,8 +4,16 @@
 set_routing_layers -signal M2-M8 -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M8 1.0
 
-# detailed routing ends on M7 whatever the global router's range
+# detailed routing ends on M7 whatever the global router's range. the router takes its layers from
+# set_routing_layers, since it refuses -top_routing_layer (DRT-0510).
 rename detailed_route detailed_route_all_layers
 proc detailed_route {args} {
-  detailed_route_all_layers -top_routing_layer M7 {*}$args
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+  detailed_route_all_layers {*}$args
 }
+
+# the merge band is sized for its chain to take about two thirds of the M4 and M6 tracks, so the top keeps a smaller
+# cut on those layers than the partitions. at 0.25 and 0.15 the chain's nets left them for M2 and M3 over a third
+# of their length, and the chained select into the east register read 287 ps late after the repairs at global route.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
