@@ -289,7 +289,7 @@ def place_port(block, rows, to_dbu):
 
 # SPLITTER_ANCHORS names what stands anchored besides the link registers: "slices" adds the queues and the buffer,
 # "port" the west port registers. with the slices, global routing overflowed by 36,502 against 1,138 for the freely
-# placed band, and the west port anchored raised the cuts at global placement from about 1,300 to 1,600
+# placed band, and the west port anchored raised the busiest cut at global placement from 1,410 to 1,592 nets
 # (route-rdx_splitter), so by default only the link registers stand at their pins.
 def apply(block, to_dbu):
     anchors = os.environ.get("SPLITTER_ANCHORS", "").split()
