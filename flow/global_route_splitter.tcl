@@ -1,7 +1,7 @@
-# the band is bound by its horizontal tracks: the beat crosses it as the radix registers' input to the buffer slices
-# and as the distribution bus to the four queues, about 1,100 nets at its busiest cut against about 1,500 tracks. M2
-# keeps enough of its cut for pin access, and M4 and M6 carry the crossing. on the freely placed band these cuts took
-# the overflow from 15,511 to 1,138 (route-rdx_splitter).
+# the band is bound by its horizontal tracks: the beat crosses it twice, as the radix registers' input to the buffer
+# and as the distribution bus to the four queues, 1,410 nets at its busiest cut at global placement. M2 keeps a cut
+# for pin access, and M4 and M6 carry the crossing. on the freely placed band these cuts took the overflow from
+# 15,511 to 1,138 (run route-rdx_splitter).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.05

@@ -138,7 +138,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 3,993
    * - signoff-rdx_group-third
-     - see the run record
+     - f4367d8
      - rdx_group
      - sign-off
      - +12.2
@@ -147,3 +147,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 3,997
+   * - function-sweep
+     - 18f00fc
+     - all three
+     - RTL checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-rdx_splitter
+     - 4af0aa5
+     - rdx_splitter
+     - global route
+     - -156.6 (tree)
+     - -1,708
+     - +1.0 (FF)
+     - 620
+     - 
+     - 

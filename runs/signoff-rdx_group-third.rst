@@ -1,7 +1,7 @@
 signoff-rdx_group-third
 =======================
 
-``make final LEVEL=rdx_group THREADS=4`` from the floorplan (synthesis unchanged at 22,646 cells), ``make handoff LEVEL=rdx_group``, then ``signoff run signoff/rdx_group.toml -j 4`` whole. The run answers the two misses of run signoff-rdx_group-second, static drop and slew and capacitance at SS.
+``make final LEVEL=rdx_group THREADS=4`` from the floorplan (synthesis unchanged at 22,646 cells), ``make handoff LEVEL=rdx_group``, then ``signoff run signoff/rdx_group.toml -j 4`` whole, at commit f4367d8. The run answers the two misses of run signoff-rdx_group-second, static drop and slew and capacitance at SS.
 
 The drop came from the rows between the banks. Those rows stop 2 um short of each bank, and the regular M5 straps left the west end of both bank channels without a rail via for 3.3 um (channel 1) and 4.4 um (channel 2). The clock buffers of the bank clock pins sit exactly there, so their current ran along the 18 nm M1 and M2 rails to the next strap. The group's grid script now finds every row end beside a bank and puts a strap pair just inside each end that lies more than a quarter pitch (1.35 um) from the regular straps, which leaves such an end no worse than a rail between two straps. Only the two west ends qualified. On the database of run signoff-rdx_group-second, with its grid rebuilt and sign-off's own drop script, VDD fell from 4.87 to 2.80 mV before any rebuild, and the worst point moved to a FIFO macro pin.
 
@@ -70,11 +70,9 @@ Sign-off lines::
     PASS  electrical   capacitance/func/SS: 0 pins over; worst _26474_/Y 18.12 fF (at most 23.04)
     PASS  ir           drop/VDD: 0.40014 % (at most 0.6), 2.8 mV at u_fifo.gen_ram[1].u_ram.u_macro (31.018, 22.68)
     PASS  ir           drop/VSS: 0.39071 % (at most 0.6), 2.73 mV at u_fifo.gen_ram[1].u_ram.u_macro (31.018, 22.68)
-    FAIL  ir           nothing fails under the pending row rdx_group:ir: remove the row
-    FAIL  electrical   nothing fails under the pending row rdx_group:electrical: remove the row
-    SIGNOFF FAIL rdx_group (not signed off): 25 passed; failed: ir, electrical
+    SIGNOFF PASS rdx_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Every item of both checks passed, and the two failures are only their pending rows, which are removed with this run.
+The first whole run of this build failed only the two pending rows of these checks, which had nothing left under them; with the rows removed, the whole run above (``--out build/signoff/rdx_group``, lock compared) gives SIGNOFF PASS. Its figures equal the first run's, simulation time aside.
 
 .. list-table::
    :header-rows: 1
