@@ -1,7 +1,7 @@
 route-fritzlar_rdx-trunk
 ========================
 
-The top on the committed floorplan (die 439.104 x 278.784 um, splitter band 36.864 um, merge band 23.424 um), against the group's routed views and the splitter's placement views of its committed outline. THREADS=4. The run reached detailed routing, which was ended twice from outside (status -15) in its second pass, so there is no routed database, GDS or sign-off run of the top.
+The top on the committed floorplan (die 439.104 x 278.784 um, splitter band 36.864 um, merge band 23.424 um), against the group's routed views and the splitter's placement views of its committed outline. THREADS=4. The run reached detailed routing, which was ended twice from outside (status -15); a third route finished (below). There is no GDS or sign-off run of the top.
 
 Placement
 ---------
@@ -63,4 +63,16 @@ Detailed route
 
 The router refuses ``-top_routing_layer`` (DRT-0510), so the top's hook now sets the routing layers before it. Violations fell from 8,113 after the first pass to 1,047 after the second and 644 during the third, when the process was ended from outside.
 
-Not run: routed timing, ECO, fill, GDS, the whole sign-off run and IR. The floorplan, placement and tree constraints passed ``signoff run --early`` on the tree's database (lock, placement taps, sdc, constrained, exceptions).
+A third route of the same database (``make final LEVEL=fritzlar_rdx PARTITION_VIEWS=keep THREADS=4`` at commit f4367d8, 46 minutes from global route to the routed database) ended with no violation. On the extraction the routed top misses setup by 110.7 ps at SS on the merge chain into the east register, and hold by 30.6 ps at SS and 49.8 ps at FF, the fast figure again against the partitions' slow views::
+
+    route: 0 violations after detailed route
+    route_slow: wns -110.7 ps, tns -2774.5 ps, 23671 cells, 81.7% utilization
+    route_fast: worst hold -49.8 ps, -49.8 ps with the scan enable free
+
+    Startpoint: u_merge.g_queue[0].u_queue.chain_out_valid_reg
+    Endpoint: east_data[41]_reg (rising edge-triggered flip-flop clocked by clk)
+                                -110.7   slack (VIOLATED)
+
+Its first ECO round buffered 14 nets over their slew or capacitance limits and routed 6,209 nets again; the ECO rounds, fill and GDS had not ended when this record was written.
+
+Not run: the whole sign-off run and IR. The floorplan, placement and tree constraints passed ``signoff run --early`` on the tree's database (lock, placement taps, sdc, constrained, exceptions).

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![placed top level](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-third). The splitter has no routed layout on its committed outline: its band overflows in global routing, and the placements tried are compared in run route-rdx_splitter. The top is globally routed with no overflow; its detailed route, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
+The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-third). The splitter has no routed layout on its committed outline: its band overflows in global routing, and the placements tried are compared in run route-rdx_splitter. The top is routed with no violation but misses setup by 110.7 ps; its ECO, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message.
 
@@ -14,7 +14,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group routed +12.2 ps; splitter after its clock tree -156.6 ps; top at global route -27.9 ps | signoff-rdx_group-third, route-rdx_splitter, route-fritzlar_rdx-trunk |
+| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group routed +12.2 ps; splitter after its clock tree -156.6 ps; top routed -110.7 ps | signoff-rdx_group-third, route-rdx_splitter, route-fritzlar_rdx-trunk |
 | hold | 8 ps uncertainty, SS and FF | group +5.2 ps at FF; top -55.9 ps at FF after its clock tree | signoff-rdx_group-third, route-fritzlar_rdx-trunk |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,982; 3,988 with a regular primed order | function-ordered, function-sweep |
 | throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,160 random; 1,488 and 1,088 for regular orders; 800 for an order built against the bank layout (open) | function-ordered |
@@ -69,7 +69,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 ## Open items
 
 - The splitter's band overflows in global routing at its 50% starting utilization (427.008 x 36.864 um): the beat crosses the band twice, as the radix registers' input to the west buffer and as the distribution bus to the four queues. The committed placement leaves 620 of overflow, and its setup after the tree misses by 156.6 ps at the west buffer's clock-gate enables; anchoring the queue and buffer bit slices made the overflow worse (run route-rdx_splitter). A band of 46.656 um routed clean, but that is about 40% utilization, which the target does not allow. The splitter therefore has no routed layout, GDS or whole `signoff` run on its committed outline, and `build/rdx_splitter/6_final.gds` is still the trial's.
-- The top is globally routed with no overflow at -27.9 ps; its detailed route, ECO, GDS, IR and whole `signoff` run are not finished, and its hold repair leaves -55.9 ps at FF against the group's slow view (the flow's fast reports take the partitions' slow views).
+- The top routes with no violation, at -110.7 ps setup on the merge chain into the east register and -49.8 ps hold at FF against the partitions' slow views (the flow's fast reports take the partitions' slow views); its ECO, GDS, IR and whole `signoff` run are not finished (run route-fritzlar_rdx-trunk).
 - Flat timing (`tests/flat`) has not run, since the splitter and the top have no sign-off runs.
 - `rdx_splitter` synthesizes to 41,348 cells against the 40,000 planned in its locked limits (sign-off's size check allows 1.5 times that).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles; only a 17-tuple write window would hold every order.
