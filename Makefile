@@ -16,7 +16,7 @@ RTL_FILES ?= $(RTL_$(LEVEL))
 export LEVEL OUT THREADS PLATFORM TECH_LEF CELL_LEFS RC_FILE SITE TAP_CELL DONT_USE_CELLS
 export FLOW_DIR := flow
 export SCAN_ENABLE := scan_en
-export SCAN_CHAINS SCAN_ORDER PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT
+export SCAN_CHAINS SCAN_ORDER SCAN_END PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export PDN_SCRIPT := $(PDN)
@@ -27,6 +27,11 @@ PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(p
 PARTITION_LIBS = $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).$(1).lib)
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(call MACRO_LEF,$(macro))) $(PARTITION_LEFS)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(call MACRO_LIB,$(macro))) $(call PARTITION_LIBS,SS)
+# the fast corner reads each partition's fast view; the SRAMs have one view for both
+export FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(call MACRO_LIB,$(macro))) $(call PARTITION_LIBS,FF)
+MACRO_LIBS_SS := $(MACRO_LIBS)
+MACRO_LIBS_FF := $(FAST_MACRO_LIBS)
+MACRO_LIBS_TT := $(foreach macro,$(MACROS),$(call MACRO_LIB,$(macro))) $(call PARTITION_LIBS,TT)
 export LIBS := $(CELL_LIBS_SS)
 
 FLOW_SCRIPTS := flow/load.tcl flow/report.tcl flow/settings.mk flow/levels/$(LEVEL).mk
@@ -77,7 +82,7 @@ $(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb FORCE
 
 $(OUT)/3_2_scan.odb: $(OUT)/3_1_global_place.odb FORCE
 	$(STAMP) $(OUT)/3_2_scan.stamp --log $(OUT)/logs/3_2_scan.log --outputs $@ $(OUT)/scan_chains.json \
-	  --inputs $< flow/scan.py --values "scan order: $(SCAN_ORDER)" \
+	  --inputs $< flow/scan.py --values "scan order: $(SCAN_ORDER)" $(if $(SCAN_END),"scan end: $(SCAN_END)") \
 	  -- $(OPENROAD) -python -exit flow/scan.py
 
 $(OUT)/3_place.odb: $(OUT)/3_2_scan.odb FORCE
@@ -88,7 +93,7 @@ $(OUT)/3_place.odb: $(OUT)/3_2_scan.odb FORCE
 # abstract and timing views, one corner a session. a routed level gives them from its final database with its
 # extraction, the others from placement.
 VIEW_CORNERS := SS FF TT
-ROUTED_LEVELS := rdx_group
+ROUTED_LEVELS := rdx_group rdx_splitter
 ifneq ($(filter $(LEVEL),$(ROUTED_LEVELS)),)
 VIEW_INPUTS := $(OUT)/6_final.odb $(OUT)/6_final.spef
 VIEW_SOURCE := VIEW_DATABASE=$(OUT)/6_final.odb VIEW_SPEF=$(OUT)/6_final.spef
@@ -118,7 +123,7 @@ $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef): FO
 	if [ "$(PARTITION_VIEWS)" = keep ]; then test -f $@; \
 	else $(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) views; fi
 
-$(call PARTITION_LIBS,SS): $(PARTITION_LEFS)
+$(call PARTITION_LIBS,SS) $(call PARTITION_LIBS,FF) $(call PARTITION_LIBS,TT): $(PARTITION_LEFS)
 endif
 
 # CI: the group through global placement and scan, held to its constraints, macros and supplies
@@ -173,10 +178,11 @@ export GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 export GDS_ALLOW_EMPTY := fake.*
 
 define corner_report
-LIBS="$(CELL_LIBS_$(4))" REPORT_STAGE=$(1)_$(CORNER_NAME_$(4)) REPORT_CORNER=$(4) REPORT_DATABASE=$(2) REPORT_PARASITICS=$(3) \
+LIBS="$(CELL_LIBS_$(4))" MACRO_LIBS="$(MACRO_LIBS_$(4))" REPORT_STAGE=$(1)_$(CORNER_NAME_$(4)) REPORT_CORNER=$(4) \
+	REPORT_DATABASE=$(2) REPORT_PARASITICS=$(3) \
 	$(STAMP) $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).stamp --log $(OUT)/logs/$(1)_$(CORNER_NAME_$(4)).log \
 	  --outputs $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).summary.txt \
-	  --inputs $(OUT)/$(2) flow/corner_report.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS) $(SDC_FUNC) \
+	  --inputs $(OUT)/$(2) flow/corner_report.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS_$(4)) $(SDC_FUNC) \
 	  --values $(3) $(4) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/corner_report.tcl
 endef
@@ -215,7 +221,7 @@ $(OUT)/$(2).odb: $(OUT)/$(1).odb $(OUT)/$(1).spef $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" ECO_SOURCE=$(1) ECO_TARGET=$(2) \
 	$(STAMP) $(OUT)/$(2).stamp --log $(OUT)/logs/$(2).log --outputs $$@ \
 	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) \
-	    $(TIMING) $(CELL_LIBS_FF) \
+	    $(TIMING) $(CELL_LIBS_FF) $(FAST_MACRO_LIBS) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl
 endef
 $(eval $(call eco_rule,5_route,5_2_eco))
@@ -238,10 +244,10 @@ $(OUT)/6_final.gds: $(OUT)/6_final.odb FORCE
 # clock skew and insertion at the port registers of the final layout, a corner a session
 define port_clock_rule
 $(OUT)/reports/final_port_clock_$(1).txt: $(OUT)/6_final.odb $(OUT)/6_final.spef $(CELL_LIBS_$(1)) FORCE
-	LIBS="$(CELL_LIBS_$(1))" REPORT_CORNER=$(1) \
+	LIBS="$(CELL_LIBS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" REPORT_CORNER=$(1) \
 	$(STAMP) $(OUT)/reports/final_port_clock_$(1).stamp --log $(OUT)/logs/final_port_clock_$(1).log --outputs $$@ \
 	  --inputs $(OUT)/6_final.odb $(OUT)/6_final.spef flow/port_clock_report.tcl flow/port_clock.tcl $(FLOW_SCRIPTS) \
-	    $(CELL_LIBS_$(1)) $(MACRO_LIBS) $(SDC_FUNC) \
+	    $(CELL_LIBS_$(1)) $(MACRO_LIBS_$(1)) $(SDC_FUNC) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/port_clock_report.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call port_clock_rule,$(corner))))

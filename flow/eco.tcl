@@ -4,14 +4,14 @@ set source $::env(OUT)/$::env(ECO_SOURCE)
 set target $::env(OUT)/$::env(ECO_TARGET)
 read_db $source.odb
 
-# both corners in one session, each on the extraction of the routed database. the resizer finds no estimate for the
-# nets that it changes (EST-0027) and judges them without their wires.
+# both corners in one session, each on the extraction of the routed database, with each partition's view of that
+# corner. the resizer finds no estimate for the nets that it changes (EST-0027) and judges them without their wires.
 suppress_message STA 1212
 define_corners slow fast
 foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
   read_liberty -corner fast $lib
 }
 read_spef -corner slow $source.spef

@@ -5,3 +5,7 @@
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.05
+
+# the committed placement leaves a residue of overflow behind the west buffer (620 in run route-rdx_splitter). the
+# detailed router is let take it; any violation that remains stands in the route report and in sign-off.
+set ::detailed_route_overflow 1000

@@ -46,9 +46,27 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
   -digits 1 > [report_path]/global_route.timing.txt
 puts "global_route: wns [format %.1f $setup_slack] ps"
 
-# detailed routing is worth its time only on a clean global route with setup in reach
-if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
-  error "global route overflows, see $congestion_file"
+# detailed routing is worth its time only on a clean global route with setup in reach. a level's own global routing
+# setup may let the detailed router take a known residue of overflow (::detailed_route_overflow, the sum of the
+# report's overflow counts).
+set overflow 0
+if {[file exists $congestion_file]} {
+  set handle [open $congestion_file]
+  foreach {- count} [regexp -all -inline {overflow:([0-9]+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+  if {$overflow == 0 && [file size $congestion_file] > 0} {
+    error "global route congestion report without overflow counts, see $congestion_file"
+  }
+}
+set allowed 0
+if {[info exists ::detailed_route_overflow]} {
+  set allowed $::detailed_route_overflow
+}
+puts "global_route: overflow $overflow, allowed $allowed"
+if {$overflow > $allowed} {
+  error "global route overflows by $overflow, see $congestion_file"
 }
 if {$setup_slack < -50} {
   error "setup at global route is [format %.1f $setup_slack] ps, see [report_path]/global_route.timing.txt"

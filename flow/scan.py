@@ -146,23 +146,37 @@ def stitch(block, chains, reset_name):
     reset = block.findBTerm(reset_name)
     reset_net = reset.getNet() if reset is not None else None
 
-    result = []
+    paths = []
     for index, chain in enumerate(chains):
         members = flops[index * size:(index + 1) * size]
+        if os.environ.get("SCAN_ORDER") == "clock":
+            paths.append(order_by_clock(members, pin_place(block, f"scan_in[{chain}]"), dbu))
+        else:
+            paths.append(order(members, pin_place(block, f"scan_in[{chain}]"), dbu))
+
+    # the chain ends on the flop nearest its scan_out pin, so that the port path is short in func too. it never
+    # ends on the first stage of the reset synchronizer. a level whose chains all enter at one end of a long band
+    # (SCAN_END=nearest) lets a chain end on a flop of another chain's slice: ended within its own slice, the top's
+    # second chain ended 481 um from its scan_out pin and missed setup there by 66.9 ps at placement (run
+    # route-fritzlar_rdx-trunk). the hop into that flop is a flop-to-flop path.
+    ends = set()
+    for index, chain in enumerate(chains):
+        end = pin_place(block, f"scan_out[{chain}]")
+        pool = paths if os.environ.get("SCAN_END") == "nearest" else [paths[index]]
+        candidates = [f for path in pool for f in path if f.getName() not in ends
+                      and (reset_net is None or not from_net(f.findITerm("D").getNet(), reset_net))]
+        last = min(candidates, key=lambda f: abs(centre(f)[0] - end[0]) + abs(centre(f)[1] - end[1]))
+        for path in pool:
+            if last in path:
+                path.remove(last)
+        paths[index].append(last)
+        ends.add(last.getName())
+
+    result = []
+    for index, chain in enumerate(chains):
         scan_in = f"scan_in[{chain}]"
         scan_out = f"scan_out[{chain}]"
-        if os.environ.get("SCAN_ORDER") == "clock":
-            path = order_by_clock(members, pin_place(block, scan_in), dbu)
-        else:
-            path = order(members, pin_place(block, scan_in), dbu)
-
-        # the chain ends on the flop nearest its scan_out pin, so that the port path is short in func too. it never
-        # ends on the first stage of the reset synchronizer.
-        end = pin_place(block, scan_out)
-        candidates = [f for f in path if reset_net is None or not from_net(f.findITerm("D").getNet(), reset_net)]
-        last = min(candidates, key=lambda f: abs(centre(f)[0] - end[0]) + abs(centre(f)[1] - end[1]))
-        path.remove(last)
-        path.append(last)
+        path = paths[index]
 
         previous = port_net(block, scan_in)
         for flop in path:

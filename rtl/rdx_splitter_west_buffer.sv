@@ -68,13 +68,16 @@ module rdx_splitter_west_buffer #(
 
   assign radix_entry = {radix_need_two, radix_need_one, radix_kind, radix_lane_valid, radix_coarse, radix_fine, radix_data};
 
-  // entries, with one-hot pointers
+  // entries, with one-hot pointers. the tail entry is always free, so it takes every valid beat, also one that
+  // passes straight through an empty buffer and is never pushed: the pointers alone decide which entries hold
+  // beats. the clock gate's enable thus comes from the hash register and the tail pointer only, not through the
+  // queues' room check.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic [ENTRY_WIDTH-1:0] stored;
 
     rdx_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push & tail[entry]),
+      .enable    (radix_valid & tail[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clock[entry])
     );

@@ -9,6 +9,8 @@ SYNTH_MACROS := fakeram_256x128 fakeregfile_64x64
 export SYNTH_KEEP_HIERARCHY := 1
 
 SCAN_CHAINS := 10 11
+# both chains enter at the south end of the west margin: the second may end on a flop of the first one's slice
+SCAN_END := nearest
 PLACE_DENSITY := 0.55
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
