@@ -17,7 +17,9 @@ if {$::env(REPORT_PARASITICS) eq "extracted"} {
   rename estimate_parasitics estimate_parasitics_from_placement
   proc estimate_parasitics {args} {}
 } else {
-  set_wire_rc -clock -layer M5
+  # the wire rc that the tree and the repairs use, matched to extraction. the platform's M5 values on the clock read
+  # the splitter's tree up to 100 ps worse than the stage that built it (run route-rdx_splitter-gate).
+  source $::env(FLOW_DIR)/wire_rc.tcl
   estimate_parasitics -placement
 }
 

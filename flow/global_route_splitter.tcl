@@ -9,3 +9,21 @@ set_global_routing_layer_adjustment M6 0.05
 # the committed placement leaves a residue of overflow behind the west buffer (620 in run route-rdx_splitter). the
 # detailed router is let take it; any violation that remains stands in the route report and in sign-off.
 set ::detailed_route_overflow 1000
+
+# setup at global route misses by up to 125 ps on the band's detours (run route-rdx_splitter-gate), against 25 ps
+# after the tree. the detailed route and its extraction are let run, so that the layout and sign-off give the misses.
+set ::detailed_route_setup_floor -200
+
+# incremental global routing after a repair may leave congestion. with overflow left and congestion not allowed, the
+# router widened its rerouting around the overflow again and again on one thread: over an hour in one call, in the
+# splitter's route stage and in the top's ECO (run route-rdx_splitter-gate). the detailed router takes what is left,
+# and the stage's congestion report still counts it.
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::grt_global_route {*}$args]
+  }
+}

@@ -5,11 +5,13 @@ set_routing_layers -signal M2-M8 -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M8 1.0
 
 # detailed routing ends on M7 whatever the global router's range. the router takes its layers from
-# set_routing_layers, since it refuses -top_routing_layer (DRT-0510).
+# set_routing_layers, since it refuses -top_routing_layer (DRT-0510). the global router's range comes back after it,
+# for the ECO's next round.
 rename detailed_route detailed_route_all_layers
 proc detailed_route {args} {
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   detailed_route_all_layers {*}$args
+  set_routing_layers -signal M2-M8 -clock $::env(CLOCK_LAYERS)
 }
 
 # the merge band is sized for its chain to take about two thirds of the M4 and M6 tracks, so the top keeps a smaller
@@ -17,3 +19,17 @@ proc detailed_route {args} {
 # of their length, and the chained select into the east register read 287 ps late after the repairs at global route.
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# incremental global routing after a repair may leave congestion. with overflow left and congestion not allowed, the
+# router widened its rerouting around the overflow again and again on one thread: over an hour in one call, in the
+# splitter's route stage and in the top's ECO (run route-rdx_splitter-gate). the detailed router takes what is left,
+# and the stage's congestion report still counts it.
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::grt_global_route {*}$args]
+  }
+}

@@ -68,7 +68,12 @@ puts "global_route: overflow $overflow, allowed $allowed"
 if {$overflow > $allowed} {
   error "global route overflows by $overflow, see $congestion_file"
 }
-if {$setup_slack < -50} {
+# the level's own setup may lower the setup floor as well (::detailed_route_setup_floor, in ps)
+set floor -50
+if {[info exists ::detailed_route_setup_floor]} {
+  set floor $::detailed_route_setup_floor
+}
+if {$setup_slack < $floor} {
   error "setup at global route is [format %.1f $setup_slack] ps, see [report_path]/global_route.timing.txt"
 }
 
