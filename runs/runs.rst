@@ -167,3 +167,33 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 620
      - 
      - 
+   * - signoff-rdx_group-fourth
+     - 7130bda
+     - rdx_group
+     - sign-off
+     - +29.8
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 3,993
+   * - route-rdx_splitter-gate
+     - a6d6f55
+     - rdx_splitter
+     - global route
+     - -125.2
+     - 
+     - -12.1 (FF, tree)
+     - 319
+     - 
+     - 
+   * - route-fritzlar_rdx-trunk
+     - 3042d57
+     - fritzlar_rdx
+     - detailed route
+     - -110.7
+     - 
+     - -49.8 (FF)
+     - 0
+     - 0
+     - 

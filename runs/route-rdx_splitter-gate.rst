@@ -1,0 +1,56 @@
+route-rdx_splitter-gate
+=======================
+
+The splitter from synthesis on its committed outline (427.008 x 36.864 um) after the west buffer's entry-gate change of commit 7130bda, in the main build folder, ``make handoff LEVEL=rdx_splitter THREADS=8``; flow of commits 7130bda and a6d6f55.
+
+The change. In run route-rdx_splitter the tree stage's worst setup path ran from ``radix_coarse[4]_reg`` through the buffer's room check (the need-one and need-two words of the beat in the hash register against the queues' room) into the enable of ``u_west_buffer.g_entry[5].u_entry_gate``, -156.6 ps at SS, and all eight entry gates' enables failed (-18 to -96 ps on the calibrated placement estimate). An entry gate sits near the root of the tree, about 300 ps ahead of the registers it clocks, so its enable has that much less of the cycle. The tail entry is always free, so it may take every valid beat, also one that passes straight through an empty buffer and is never pushed; the enable is now ``radix_valid & tail[entry]``. The splitter's bench, coverage and mutants pass on the change: mutants 29 of 30 and 19 of 20 (``signoff run signoff/rdx_splitter.toml --only lock,design,bench,coverage,mutants``, out build/signoff-fn/rdx_splitter).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - cells
+     - utilization
+   * - synthesis
+     -
+     -
+     - 42,240 (41,348 before the change)
+     -
+   * - floorplan
+     - +222.0
+     -
+     - 42,240
+     - 50.4%
+   * - place
+     - -6.1
+     -
+     - 45,747
+     - 55.1%
+   * - clock tree, platform M5 wire values
+     - -90.4
+     -
+     - 48,200
+     - 57.7%
+   * - clock tree, calibrated wire values
+     - -25.1
+     - -12.1
+     - 48,200
+     - 57.7%
+   * - global route, after repair
+     - -125.2
+     -
+     -
+     -
+
+The flow's placement reports used the platform's M5 values on the clock, while the tree and the repairs use the values matched to extraction (flow/wire_rc.tcl). On this tree the two differed by 65 ps: the M5 values gave ``west_ready_reg`` a 258 ps clock slew at the end of a 140 um leaf wire. The reports now take the calibrated values.
+
+Global routing. The first global route left 319 of overflow (sum of the congestion report's counts, 279 cells; 620 in run route-rdx_splitter). repair_design at global route buffered 316 nets (609 buffers), and setup repair started at -235.0 ps over 2,045 endpoints. The incremental global route after the first of these repairs ran for 55 minutes on one thread without ending (a stack sample showed FastRoute's maze routing inside GlobalRouter::updateDirtyRoutes), and the same happened in the top's ECO; the level scripts now let incremental routing leave congestion (-allow_congestion). The stage then ended at -125.2 ps, below its -50 ps floor. Its worst path, from ``distribution_coarse[3]_reg`` to ``g_group[3].u_word_queue.g_entry[0].word[28]_reg``, goes through three BUFx2 fanout buffers of 24 loads each, at 150 to 208 ps of slew (1,606.6 ps arrival against 1,481 ps required)::
+
+     24   31.1  207.7   84.0 1249.8 ^ fanout13940/Y (BUFx2_ASAP7_75t_L)
+     24   29.2  194.2  159.0 1408.8 ^ fanout13939/Y (BUFx2_ASAP7_75t_L)
+     24   22.4  150.4  122.7 1531.6 ^ fanout13938/Y (BUFx2_ASAP7_75t_L)
+      2    1.9   34.0   74.7 1606.3 ^ _51613_/Y (AO221x1_ASAP7_75t_L)
+
+The route stage now lets the splitter's detailed route run down to -200 ps of setup and up to 1,000 of overflow at global route, so that this first full pass gives the layout and its sign-off figures. That run started at 12:02 and had not ended when this record was written.

@@ -4,9 +4,9 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![placed top level](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-third). The splitter has no routed layout on its committed outline: its band overflows in global routing, and the placements tried are compared in run route-rdx_splitter. The top is routed with no violation but misses setup by 110.7 ps; its ECO, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
+The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-fourth). The splitter has no routed layout on its committed outline yet: after the entry-gate change it misses setup by 25.1 ps after its tree and by 125.2 ps at global route, with 319 of overflow at its first global route, and its detailed route had not ended at this record (run route-rdx_splitter-gate). The top is routed with no violation but misses setup by 110.7 ps; it was built against the splitter's placement views, and its ECO, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
 
-RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message.
+RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables).
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group routed +12.2 ps; splitter after its clock tree -156.6 ps; top routed -110.7 ps | signoff-rdx_group-third, route-rdx_splitter, route-fritzlar_rdx-trunk |
-| hold | 8 ps uncertainty, SS and FF | group +5.2 ps at FF; top -55.9 ps at FF after its clock tree | signoff-rdx_group-third, route-fritzlar_rdx-trunk |
+| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group routed +29.8 ps; splitter -25.1 ps after its clock tree, -125.2 ps at global route; top routed -110.7 ps | signoff-rdx_group-fourth, route-rdx_splitter-gate, route-fritzlar_rdx-trunk |
+| hold | 8 ps uncertainty, SS and FF | group +5.3 ps at FF; splitter -12.1 ps at FF after its clock tree; top -49.8 ps at FF routed | signoff-rdx_group-fourth, route-rdx_splitter-gate, route-fritzlar_rdx-trunk |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,982; 3,988 with a regular primed order | function-ordered, function-sweep |
 | throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,160 random; 1,488 and 1,088 for regular orders; 800 for an order built against the bank layout (open) | function-ordered |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
 | egress latency, every group | at most 6 cycles (4 specified) | 4 | function-top (tests/latency), again after the merge chain |
 | `FINE_PARTITIONS` | 32 to 128, group nearest 22,000 cells | 64 | first-synthesis |
-| cells at synthesis | group 22,000, splitter 20,000, top 11,000 (planned) | 22,646, 41,348, 14,267 | signoff-rdx_group-third, first-synthesis, place-fritzlar_rdx-chain |
+| cells at synthesis | group 22,000, splitter 20,000, top 11,000 (planned) | 22,646, 42,240, 14,267 | signoff-rdx_group-fourth, route-rdx_splitter-gate, place-fritzlar_rdx-chain |
 | starting utilization | group 52%, splitter 50% | 52.9%, 50.1% | place-rdx_group, route-rdx_splitter |
 | channels between partitions | at most 12 um | 11.904 um | route-fritzlar_rdx-trunk |
 | top outline | about 1.6 to 1 | 439.104 x 278.784 um, 1.58 to 1 | route-fritzlar_rdx-trunk |
 | SLVT share | at most 25% of cells | 0% in the placed group and splitter | tests/floorplan at a63376b |
-| port skew | 50 ps | group 19.7 ps SS, 21.8 ps FF; top after its tree 39.7 ps SS, 22.4 ps FF | signoff-rdx_group-third, route-fritzlar_rdx-trunk |
-| routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6 | signoff-rdx_group-third |
-| static IR drop | 0.6% in each partition, 2.4% at the top | group 0.40% VDD, 0.39% VSS | signoff-rdx_group-third |
-| DRC, LVS | no error beyond a stock block's | group: 0 DRC, LVS passes | signoff-rdx_group-third |
-| coverage, mutants | 90% lines and branches; mutant bars | 100% and 100% at each level; splitter 29 of 30 and 19 of 20, group 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | function-sweep |
+| port skew | 50 ps | group 47.8 ps (sign-off's worst corner); top after its tree 39.7 ps SS, 22.4 ps FF | signoff-rdx_group-fourth, route-fritzlar_rdx-trunk |
+| routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6 | signoff-rdx_group-fourth |
+| static IR drop | 0.6% in each partition, 2.4% at the top | group 0.40% (2.80 mV) | signoff-rdx_group-fourth |
+| DRC, LVS | no error beyond a stock block's | group: 0 DRC, LVS passes | signoff-rdx_group-fourth |
+| coverage, mutants | 90% lines and branches; mutant bars | 100% and 100% at each level; splitter 29 of 30 and 19 of 20 (again after the entry-gate change), group 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | function-sweep, route-rdx_splitter-gate |
 
 ## Tools
 
@@ -52,6 +52,8 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. It has not yet been run to the end, since the splitter is not routed on its committed outline.
 
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread. The splitter's route stage goes on to the detailed route with up to 1,000 of overflow and down to -200 ps of setup at global route, so that the first full pass gives its layout and sign-off figures; the group's stops at any overflow or below -50 ps.
+
 ## Contents
 
 | path | contents |
@@ -68,9 +70,11 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 ## Open items
 
-- The splitter's band overflows in global routing at its 50% starting utilization (427.008 x 36.864 um): the beat crosses the band twice, as the radix registers' input to the west buffer and as the distribution bus to the four queues. The committed placement leaves 620 of overflow, and its setup after the tree misses by 156.6 ps at the west buffer's clock-gate enables; anchoring the queue and buffer bit slices made the overflow worse (run route-rdx_splitter). A band of 46.656 um routed clean, but that is about 40% utilization, which the target does not allow. The splitter therefore has no routed layout, GDS or whole `signoff` run on its committed outline, and `build/rdx_splitter/6_final.gds` is still the trial's.
-- The top routes with no violation, at -110.7 ps setup on the merge chain into the east register and -49.8 ps hold at FF against the partitions' slow views (the flow's fast reports take the partitions' slow views); its ECO, GDS, IR and whole `signoff` run are not finished (run route-fritzlar_rdx-trunk).
+- The splitter's band at its 50% starting utilization (427.008 x 36.864 um): the beat crosses the band twice, as the radix registers' input to the west buffer and as the distribution bus to the four queues. After the entry-gate change its first global route leaves 319 of overflow, and setup reads -25.1 ps after the tree but -125.2 ps at global route after repair, on the detours (run route-rdx_splitter-gate). Its detailed route, GDS and whole `signoff` run had not ended at this record; `build/rdx_splitter/6_final.gds` is still the 46.656 um trial's.
+- The top routes with no violation, at -110.7 ps setup on the merge chain into the east register and -49.8 ps hold at FF (run route-fritzlar_rdx-trunk). It was built against the splitter's placement views and before the entry-gate change, so it must be rebuilt on the routed splitter; its ECO, GDS, IR and whole `signoff` run are not finished.
 - Flat timing (`tests/flat`) has not run, since the splitter and the top have no sign-off runs.
-- `rdx_splitter` synthesizes to 41,348 cells against the 40,000 planned in its locked limits (sign-off's size check allows 1.5 times that).
+- The group's port skew is 47.8 ps against the 50 ps limit in its latest run (run signoff-rdx_group-fourth), from 19.7 ps in the build before; the registers that set it were not looked up.
+- The route stage changed after the group's latest build (a setup floor that a level may lower; the group keeps -50 ps), so `make` runs the group's route stage again before its later stages count as current.
+- `rdx_splitter` synthesizes to 42,240 cells against the 40,000 planned in its locked limits (41,348 before the entry-gate change; sign-off's size check allows 1.5 times that; run route-rdx_splitter-gate).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles; only a 17-tuple write window would hold every order.
-- Two splitter mutants survive, since the interface makes them invisible at the engine's ports (run function-sweep).
+- Two splitter mutants survive; the one drawn after the entry-gate change (slot_valid[2] of group 0's dispatch stuck at 1) is not yet shown invisible at the engine's ports (run route-rdx_splitter-gate).
