@@ -53,4 +53,6 @@ Global routing. The first global route left 319 of overflow (sum of the congesti
      24   22.4  150.4  122.7 1531.6 ^ fanout13938/Y (BUFx2_ASAP7_75t_L)
       2    1.9   34.0   74.7 1606.3 ^ _51613_/Y (AO221x1_ASAP7_75t_L)
 
-The route stage now lets the splitter's detailed route run down to -200 ps of setup and up to 1,000 of overflow at global route, so that this first full pass gives the layout and its sign-off figures. That run started at 12:02 and had not ended when this record was written.
+The route stage now lets the splitter's detailed route run down to -200 ps of setup and up to 1,000 of overflow at global route, so that this first full pass gives the layout and its sign-off figures. Run again so, global route ended at -125.2 ps with 527 of overflow after the repairs (319 before them), and the detailed route started with about 22,800 violations; its second iteration was still at 22,648 when this record was written, so the route, ECO, GDS and sign-off of this run are not recorded.
+
+Mutants after the change: the first survivor drawn, ``g_group[0].u_dispatch.slot_valid[2]`` stuck at 1, is the even-bank word's slot 0 valid bit. Slot 0 holds the first tuple of every tuple word, so only marker words change (00 to 01), and the group's ingress register keeps only bit 1 of slot_valid (rdx_ingress_fifo; a Yosys pass over rdx_group finds no load on ingress_slot_valid[0]). The bench shows no error on it at any case (mutants/runs/6.log).

@@ -77,4 +77,4 @@ The incremental global routes after each repair may leave congestion at the spli
 - The route stage changed after the group's latest build (a setup floor that a level may lower; the group keeps -50 ps), so `make` runs the group's route stage again before its later stages count as current.
 - `rdx_splitter` synthesizes to 42,240 cells against the 40,000 planned in its locked limits (41,348 before the entry-gate change; sign-off's size check allows 1.5 times that; run route-rdx_splitter-gate).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles; only a 17-tuple write window would hold every order.
-- Two splitter mutants survive; the one drawn after the entry-gate change (slot_valid[2] of group 0's dispatch stuck at 1) is not yet shown invisible at the engine's ports (run route-rdx_splitter-gate).
+- Two splitter mutants survive, both invisible at the engine's ports (runs function-sweep, route-rdx_splitter-gate): bit 0 of slot_valid on a link word is 1 in every tuple word and is never read by a group, so a mutant there changes only marker words from 00 to 01. The interface's link table still asks for 00 on markers while a group reads only bit 1; only a check on the link words would catch such a mutant.
