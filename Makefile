@@ -182,7 +182,7 @@ LIBS="$(CELL_LIBS_$(4))" MACRO_LIBS="$(MACRO_LIBS_$(4))" REPORT_STAGE=$(1)_$(COR
 	REPORT_DATABASE=$(2) REPORT_PARASITICS=$(3) \
 	$(STAMP) $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).stamp --log $(OUT)/logs/$(1)_$(CORNER_NAME_$(4)).log \
 	  --outputs $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).summary.txt \
-	  --inputs $(OUT)/$(2) flow/corner_report.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS_$(4)) $(SDC_FUNC) \
+	  --inputs $(OUT)/$(2) flow/corner_report.tcl flow/wire_rc.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS_$(4)) $(SDC_FUNC) \
 	  --values $(3) $(4) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/corner_report.tcl
 endef

@@ -77,4 +77,4 @@ Its first ECO round buffered 14 nets over their slew or capacitance limits and r
 
 Not run: the whole sign-off run and IR. The floorplan, placement and tree constraints passed ``signoff run --early`` on the tree's database (lock, placement taps, sdc, constrained, exceptions).
 
-ECO on this routed database, ``make final LEVEL=fritzlar_rdx PARTITION_VIEWS=keep THREADS=4`` with the route stage held as it stood (``-o build/fritzlar_rdx/5_route.odb``, since the RTL change of 7130bda makes the top's synthesis out of date), the partitions' fast views read at the fast corner, and the group's views of run signoff-rdx_group-fourth. Round 1 found setup -110.7 ps and hold -49.8 ps at FF before repair (2,961 hold endpoints, worst ``east_data[38]_reg/SI``), buffered 14 nets over their limits, added 2,573 hold buffers, and brought setup to +5.3 ps on the resizer's estimate (93 cells resized, 60 of them to a faster Vt). Its incremental global route then ran for 80 minutes on one thread without ending; run again with congestion allowed, it passed at once, and 6,340 nets went to the detailed router, which stood at 195 violations after 3 hours 10 minutes when this record was written. No GDS, IR or sign-off of the top exists yet.
+ECO on this routed database, ``make final LEVEL=fritzlar_rdx PARTITION_VIEWS=keep THREADS=4`` with the route stage held as it stood (``-o build/fritzlar_rdx/5_route.odb``, since the RTL change of 7130bda makes the top's synthesis out of date), the partitions' fast views read at the fast corner, and the group's views of run signoff-rdx_group-fourth. Round 1 found setup -110.7 ps and hold -49.8 ps at FF before repair (2,961 hold endpoints, worst ``east_data[38]_reg/SI``), buffered 14 nets over their limits, added 2,573 hold buffers, and brought setup to +5.3 ps on the resizer's estimate (93 cells resized, 60 of them to a faster Vt). Its incremental global route then ran for 80 minutes on one thread without ending; run again with congestion allowed, it passed at once, and 6,340 nets went to the detailed router, which stood at 195 violations after about two and a half hours on 4 threads when this record was written. No GDS, IR or sign-off of the top exists yet.
