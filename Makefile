@@ -91,10 +91,16 @@ $(OUT)/3_place.odb: $(OUT)/3_2_scan.odb FORCE
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/place.tcl
 
 # abstract and timing views, one corner a session. a routed level gives them from its final database with its
-# extraction, the others from placement.
+# extraction, the others from placement. VIEW_FROM=4_cts gives a routed level's views from its clock tree, with the
+# tree's insertion delay in their arcs, so that the top can be built while the level routes; the top's later
+# stages then read the final views.
 VIEW_CORNERS := SS FF TT
 ROUTED_LEVELS := rdx_group rdx_splitter
-ifneq ($(filter $(LEVEL),$(ROUTED_LEVELS)),)
+VIEW_FROM ?= 6_final
+ifeq ($(VIEW_FROM)-$(filter $(LEVEL),$(ROUTED_LEVELS)),4_cts-$(LEVEL))
+VIEW_INPUTS := $(OUT)/4_cts.odb
+VIEW_SOURCE := VIEW_DATABASE=$(OUT)/4_cts.odb VIEW_TREE=1
+else ifneq ($(filter $(LEVEL),$(ROUTED_LEVELS)),)
 VIEW_INPUTS := $(OUT)/6_final.odb $(OUT)/6_final.spef
 VIEW_SOURCE := VIEW_DATABASE=$(OUT)/6_final.odb VIEW_SPEF=$(OUT)/6_final.spef
 else
@@ -107,7 +113,7 @@ $(OUT)/views/$(LEVEL).$(1).lib: $(VIEW_INPUTS) $(CELL_LIBS_$(1)) FORCE
 	mkdir -p $(OUT)/views
 	LIBS="$(CELL_LIBS_$(1))" CORNER=$(1) $(VIEW_SOURCE) \
 	$(STAMP) $(OUT)/views/$(1).stamp --log $(OUT)/logs/4_views_$(1).log --outputs $$@ \
-	  --inputs $(VIEW_INPUTS) flow/views.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(1)) $(MACRO_LIBS) $(SDC_FUNC) \
+	  --inputs $(VIEW_INPUTS) flow/views.tcl flow/wire_rc.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(1)) $(MACRO_LIBS) $(SDC_FUNC) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))

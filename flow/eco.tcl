@@ -241,6 +241,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$rerouted == 0} {
     break
   }
+
+  # a level may route every signal and clock net again from the new guides once a round changes more nets than
+  # its limit (::eco_full_route_nets). on the top, 6,340 changed nets among the routed ones still had 195
+  # violations after two and a half hours of detailed routing on 4 threads (run route-fritzlar_rdx-trunk), where
+  # the whole top had routed in 34 minutes.
+  if {[info exists ::eco_full_route_nets] && $rerouted > $::eco_full_route_nets} {
+    set cleared 0
+    dict for {name pins} $after {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: pass $pass, over $::eco_full_route_nets changed nets, wires of $cleared more nets cleared, every\
+      net routed again from its guide"
+  }
   detailed_route_with_retries $::env(ECO_TARGET)
   set handle [open [report_path]/$::env(ECO_TARGET).drc.rpt]
   set violations [regexp -all -line {^violation type} [read $handle]]

@@ -33,3 +33,6 @@ if {[info commands ::grt_global_route] eq ""} {
     uplevel 1 [list ::grt_global_route {*}$args]
   }
 }
+
+# an ECO round that changes more nets than this routes the whole top again from its guides (flow/eco.tcl)
+set ::eco_full_route_nets 1000

@@ -14,11 +14,17 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
-# a routed level is timed on its extraction with its clock tree, a placed one on estimates with an ideal clock
+# a routed level is timed on its extraction with its clock tree, a level with its tree on the tree stage's wire
+# estimates with that tree, a placed one on estimates with an ideal clock
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
   set ::clock_tree_built 1
   read_sdc $view_sdc
+} elseif {[info exists ::env(VIEW_TREE)]} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  source $::env(FLOW_DIR)/wire_rc.tcl
+  estimate_parasitics -placement
 } else {
   read_sdc $view_sdc
   source $::env(RC_FILE)

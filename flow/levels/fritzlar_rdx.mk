@@ -11,6 +11,10 @@ export SYNTH_KEEP_HIERARCHY := 1
 SCAN_CHAINS := 10 11
 # both chains enter at the south end of the west margin: the second may end on a flop of the first one's slice
 SCAN_END := nearest
+# chains walk one clock net at a time, as in the splitter: stitched by place they hopped between the merge slices'
+# gated branches, and 4,742 of the tree stage's 6,401 hold buffers went on nets into scan inputs (run
+# route-fritzlar_rdx-trunk)
+SCAN_ORDER := clock
 PLACE_DENSITY := 0.55
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
