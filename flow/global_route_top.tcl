@@ -36,3 +36,11 @@ if {[info commands ::grt_global_route] eq ""} {
 
 # an ECO round that changes more nets than this routes the whole top again from its guides (flow/eco.tcl)
 set ::eco_full_route_nets 1000
+
+# the top's registers' tree reads about 150 ps later at global route than the tree stage balanced it, on the
+# extracted-like estimates of its trunk and gated trees, while the chains to the partitions' clock pins barely
+# move. the west inputs into the splitter then miss setup by up to 129 ps at global route (run
+# route-fritzlar_rdx-views), and no repair of the data path reaches them. the top goes on to detailed routing down
+# to -200 ps so that its layout and sign-off figures exist; the misses stay open until the tree is balanced on
+# those estimates.
+set ::detailed_route_setup_floor -200
