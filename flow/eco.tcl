@@ -190,10 +190,19 @@ if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
 # a round repairs on the source's extraction. nets that are still over their slew or capacitance limit on the
 # extraction of the routed result get a second pass, since the resizer judged the nets that it changed without
 # their wires.
+# a level may route every signal and clock net again, global route included, after each round's repairs
+# (::eco_full_route). on the top, 6,340 changed nets among the routed ones still had 195 violations after two and a
+# half hours of detailed routing on 4 threads (run route-fritzlar_rdx-trunk), where the whole top had routed in 34
+# minutes; and its incremental global route after the repairs ran in FastRoute's maze routing for over 40 minutes
+# on one thread, with congestion allowed (run route-fritzlar_rdx-views).
+set full_route [expr {[info exists ::eco_full_route] && $::eco_full_route}]
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   set before [signal_nets]
   set placed [instance_places]
-  global_route -start_incremental
+  if {!$full_route} {
+    global_route -start_incremental
+  }
   puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
     [format %.1f [sta::worst_slack -min]] ps"
 
@@ -237,16 +246,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   puts "eco: pass $pass, $rerouted nets to route again"
-  global_route -end_incremental
   if {$rerouted == 0} {
+    if {!$full_route} {
+      global_route -end_incremental
+    }
     break
   }
-
-  # a level may route every signal and clock net again from the new guides once a round changes more nets than
-  # its limit (::eco_full_route_nets). on the top, 6,340 changed nets among the routed ones still had 195
-  # violations after two and a half hours of detailed routing on 4 threads (run route-fritzlar_rdx-trunk), where
-  # the whole top had routed in 34 minutes.
-  if {[info exists ::eco_full_route_nets] && $rerouted > $::eco_full_route_nets} {
+  if {$full_route} {
     set cleared 0
     dict for {name pins} $after {
       set wire [[$block findNet $name] getWire]
@@ -255,8 +261,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         incr cleared
       }
     }
-    puts "eco: pass $pass, over $::eco_full_route_nets changed nets, wires of $cleared more nets cleared, every\
-      net routed again from its guide"
+    puts "eco: pass $pass, wires of $cleared more nets cleared, every net routed again"
+    global_route -allow_congestion -congestion_iterations 10 \
+      -congestion_report_file [report_path]/$::env(ECO_TARGET).congestion.rpt
+  } else {
+    global_route -end_incremental
   }
   detailed_route_with_retries $::env(ECO_TARGET)
   set handle [open [report_path]/$::env(ECO_TARGET).drc.rpt]

@@ -34,8 +34,8 @@ if {[info commands ::grt_global_route] eq ""} {
   }
 }
 
-# an ECO round that changes more nets than this routes the whole top again from its guides (flow/eco.tcl)
-set ::eco_full_route_nets 1000
+# each ECO round routes the whole top again, global route included (flow/eco.tcl)
+set ::eco_full_route 1
 
 # the top's registers' tree reads about 150 ps later at global route than the tree stage balanced it, on the
 # extracted-like estimates of its trunk and gated trees, while the chains to the partitions' clock pins barely
