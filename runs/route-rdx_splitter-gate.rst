@@ -56,3 +56,11 @@ Global routing. The first global route left 319 of overflow (sum of the congesti
 The route stage now lets the splitter's detailed route run down to -200 ps of setup and up to 1,000 of overflow at global route, so that this first full pass gives the layout and its sign-off figures. Run again so, global route ended at -125.2 ps with 527 of overflow after the repairs (319 before them), and the detailed route started with about 22,800 violations; its second iteration was still at 22,648 when this record was written, so the route, ECO, GDS and sign-off of this run are not recorded.
 
 Mutants after the change: the first survivor drawn, ``g_group[0].u_dispatch.slot_valid[2]`` stuck at 1, is the even-bank word's slot 0 valid bit. Slot 0 holds the first tuple of every tuple word, so only marker words change (00 to 01), and the group's ingress register keeps only bit 1 of slot_valid (rdx_ingress_fifo; a Yosys pass over rdx_group finds no load on ingress_slot_valid[0]). The bench shows no error on it at any case (mutants/runs/6.log).
+
+Second route of the same database (``make handoff LEVEL=rdx_splitter THREADS=8``, flow of a6d6f55 for this stage). Global route gave the same figures (-125.2 ps, 527 of overflow after the repairs). The overflow is all horizontal and lies at x = 200 to 320 um (96, 156 and 261 in the 40 um bins from x = 200), over the head words of the queues of groups 0 to 2. The detailed router's violations by iteration, and the iteration's time on 8 threads::
+
+    iteration   0      1      2     3     4     5     6     7     8    9   10   11   12   13   14
+    violations  61474  22833  22637 6445  3502  2403  1920  1434  1154 918 484  339  250  186  139
+    minutes     20.3   20.2   17.1  12.9  7.8   6.8   5.9   5.8   5.9  7.5 13.6 14.7 15.5 14.9 14.7
+
+From iteration 10 on, each iteration took about 15 minutes with most threads waiting on the last workers (stack sample), and the count fell by about a quarter an iteration. The run was still in detailed routing at this record, about 4 hours 10 minutes after its start; the detailed route alone of the committed outline takes longer than a working session can hold with the ECO, GDS and sign-off after it.

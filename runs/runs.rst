@@ -197,3 +197,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - route-fritzlar_rdx-views
+     - d9d726c
+     - fritzlar_rdx
+     - ECO round 1
+     - -66.3
+     - 
+     - +1.9 (worst of SS and FF, ECO)
+     - 0
+     - 0
+     - 

@@ -68,3 +68,5 @@ Sign-off: ``SIGNOFF PASS rdx_group: 28 passed; not applicable: frozen, antenna, 
 Port skew rose from 19.7 ps SS in run signoff-rdx_group-third to 47.8 ps here, within 2.2 ps of its limit; the flow's own port-clock report of this final layout was not run, so which registers set it is not known yet.
 
 The layout picture ``runs/rdx_group.png`` is drawn from this run's final database.
+
+Rebuilt with the flow of commit d9d726c (``make final LEVEL=rdx_group THREADS=4``, then ``make views LEVEL=rdx_group``): the route stage, run again after its script's setup-floor change, gave 5_route.odb equal byte for byte to this run's; both ECO rounds ran again and gave the same databases, so the final database, GDS and the four views are equal byte for byte to those signed off here (``cmp``). The sign-off run itself was not repeated.

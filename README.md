@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![placed top level](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-fourth). The splitter has no routed layout on its committed outline yet: after the entry-gate change it misses setup by 25.1 ps after its tree and by 125.2 ps at global route, with 319 of overflow at its first global route, and its detailed route had not ended at this record (run route-rdx_splitter-gate). The top is routed with no violation but misses setup by 110.7 ps; it was built against the splitter's placement views, and its ECO, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
+The design is **not signed off**. Every level is synthesized at full size. The group is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (28 checks, run signoff-rdx_group-fourth); rebuilt with the current flow it comes out equal byte for byte. The splitter has no routed layout on its committed outline yet: after the entry-gate change it misses setup by 25.1 ps after its tree and by 125.2 ps at global route with 527 of overflow, and its detailed route, at 139 violations after 15 iterations, had not ended at this record (run route-rdx_splitter-gate). The top, built on the splitter's tree-stage views, routes with no violation and misses setup by 66.3 ps after its first ECO round (run route-fritzlar_rdx-views); its second ECO round, GDS and whole `signoff` run are not finished, so the top, the flat timing and the whole engine are not signed off. Every open item stands in signoff/pending with its figure.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables).
 
@@ -48,7 +48,7 @@ The test command is `make ci`. It runs, in two streams:
 
 and ends with one line `N passed, N failed`.
 
-A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a partition's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC to `build/<level>/handoff/`. For the group, views come from its final database. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
+A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a partition's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC to `build/<level>/handoff/`. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. It has not yet been run to the end, since the splitter is not routed on its committed outline.
 
@@ -70,11 +70,10 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter's band at its 50% starting utilization (427.008 x 36.864 um): the beat crosses the band twice, as the radix registers' input to the west buffer and as the distribution bus to the four queues. After the entry-gate change its first global route leaves 319 of overflow, and setup reads -25.1 ps after the tree but -125.2 ps at global route after repair, on the detours (run route-rdx_splitter-gate). Its detailed route, GDS and whole `signoff` run had not ended at this record; `build/rdx_splitter/6_final.gds` is still the 46.656 um trial's.
-- The top routes with no violation, at -110.7 ps setup on the merge chain into the east register and -49.8 ps hold at FF (run route-fritzlar_rdx-trunk). It was built against the splitter's placement views and before the entry-gate change, so it must be rebuilt on the routed splitter; its ECO, GDS, IR and whole `signoff` run are not finished.
+- The splitter's band at its 50% starting utilization (427.008 x 36.864 um): the beat crosses the band twice, as the radix registers' input to the west buffer and as the distribution bus to the four queues. After the entry-gate change its first global route leaves 319 of overflow (527 after repair, all horizontal at x = 200 to 320 um over the queues' head words), and setup reads -25.1 ps after the tree but -125.2 ps at global route after repair, on the detours. Its detailed route fell from 61,474 violations to 139 in 15 iterations, the last ones about 15 minutes each on 8 threads (run route-rdx_splitter-gate): at this overflow the detailed route alone outlasts a working session, so the congestion is the first thing to cut. Its GDS and whole `signoff` run do not exist; `build/rdx_splitter/6_final.gds` is still the 46.656 um trial's.
+- The top routes with no violation, at -101.9 ps setup on the merge chain into the east register after detailed routing and -66.3 ps after its first ECO round, worst on the west inputs into the splitter, whose budget is taken at a top register about 150 ps later in the clock than the splitter's clock pin chain allows for (run route-fritzlar_rdx-views). It was built on the splitter's tree-stage views, so it must be built again on the routed splitter; its second ECO round, GDS, IR and whole `signoff` run are not finished.
 - Flat timing (`tests/flat`) has not run, since the splitter and the top have no sign-off runs.
 - The group's port skew is 47.8 ps against the 50 ps limit in its latest run (run signoff-rdx_group-fourth), from 19.7 ps in the build before; the registers that set it were not looked up.
-- The route stage changed after the group's latest build (a setup floor that a level may lower; the group keeps -50 ps), so `make` runs the group's route stage again before its later stages count as current.
 - `rdx_splitter` synthesizes to 42,240 cells against the 40,000 planned in its locked limits (41,348 before the entry-gate change; sign-off's size check allows 1.5 times that; run route-rdx_splitter-gate).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles; only a 17-tuple write window would hold every order.
 - Two splitter mutants survive, both invisible at the engine's ports (runs function-sweep, route-rdx_splitter-gate): bit 0 of slot_valid on a link word is 1 in every tuple word and is never read by a group, so a mutant there changes only marker words from 00 to 01. The interface's link table still asks for 00 on markers while a group reads only bit 1; only a check on the link words would catch such a mutant.
