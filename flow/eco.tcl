@@ -187,6 +187,14 @@ if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(GLOBAL_ROUTE_TCL)
 }
 
+# a level may hold its ECO rounds (::eco_held): the target is then the source as routed, and its misses stand in
+# the stage reports and in sign-off
+if {[info exists ::eco_held] && $::eco_held} {
+  puts "eco: held by the level's setup, $::env(ECO_TARGET) is $::env(ECO_SOURCE) as routed"
+  write_db $target.odb
+  exit
+}
+
 # a round repairs on the source's extraction. nets that are still over their slew or capacitance limit on the
 # extraction of the routed result get a second pass, since the resizer judged the nets that it changed without
 # their wires.

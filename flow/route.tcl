@@ -77,9 +77,14 @@ if {$setup_slack < $floor} {
   error "setup at global route is [format %.1f $setup_slack] ps, see [report_path]/global_route.timing.txt"
 }
 
-# detailed route, on the global router's M2 to M6 with pin access on M1
+# detailed route, on the global router's M2 to M6 with pin access on M1. a level's own setup may end it after fewer
+# iterations (::detailed_route_end_iter); what is left stands in the route report and in sign-off.
+set end_iter 64
+if {[info exists ::detailed_route_end_iter]} {
+  set end_iter $::detailed_route_end_iter
+}
 detailed_route -output_drc [report_path]/route.drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $end_iter -verbose 1
 set handle [open [report_path]/route.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
