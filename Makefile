@@ -179,6 +179,9 @@ CORNER_NAME_SS := slow
 CORNER_NAME_FF := fast
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 export GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# a level's partitions come as their own final layouts, one GDS for every instance of a partition
+PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+export PARTITION_GDS
 
 # the SRAMs have no layout in the kit
 export GDS_ALLOW_EMPTY := fake.*
@@ -244,7 +247,7 @@ $(OUT)/6_final.odb: $(OUT)/5_3_eco.odb FORCE
 
 $(OUT)/6_final.gds: $(OUT)/6_final.odb FORCE
 	$(STAMP) $(OUT)/6_final_gds.stamp --log $(OUT)/logs/6_final_gds.log --outputs $@ \
-	  --inputs $(OUT)/6_final.def flow/stream.py $(PHYSICAL) $(GDS_FILES) --values "$(GDS_ALLOW_EMPTY)" \
+	  --inputs $(OUT)/6_final.def flow/stream.py $(PHYSICAL) $(GDS_FILES) $(PARTITION_GDS) --values "$(GDS_ALLOW_EMPTY)" \
 	  -- $(KLAYOUT) -zz -r flow/stream.py
 
 # clock skew and insertion at the port registers of the final layout, a corner a session

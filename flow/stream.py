@@ -12,8 +12,9 @@ platform = os.environ["PLATFORM"]
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + \
-    os.environ["MACRO_LEFS"].split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in
+                                  [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() +
+                                  os.environ["MACRO_LEFS"].split()]
 
 layout = pya.Layout()
 layout.read(os.path.join(out, "6_final.def"), options)
@@ -25,6 +26,16 @@ for cell in layout.each_cell():
         cell.clear()
 for path in os.environ["GDS_FILES"].split():
     layout.read(path)
+
+# a partition's cell takes its final layout, whose top cell has the partition's name; the kit's cells and the vias
+# that it holds as well are taken as it has them. a missing file stops the stream.
+partition_options = pya.LoadLayoutOptions()
+partition_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in os.environ.get("PARTITION_GDS", "").split():
+    if not os.path.isfile(path):
+        print(f"error: no partition layout {path}")
+        sys.exit(1)
+    layout.read(path, partition_options)
 
 final = pya.Layout()
 final.dbu = layout.dbu
