@@ -187,9 +187,9 @@ if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(GLOBAL_ROUTE_TCL)
 }
 
-# a level may hold its ECO rounds (::eco_held): the target is then the source as routed, and its misses stand in
-# the stage reports and in sign-off
-if {[info exists ::eco_held] && $::eco_held} {
+# a level may hold its ECO rounds (::eco_held 1) or some of them (::eco_held, a list of the held stages' names): the
+# target is then the source as routed, and its misses stand in the stage reports and in sign-off
+if {[info exists ::eco_held] && ($::eco_held eq "1" || $::env(ECO_TARGET) in $::eco_held)} {
   puts "eco: held by the level's setup, $::env(ECO_TARGET) is $::env(ECO_SOURCE) as routed"
   write_db $target.odb
   exit
