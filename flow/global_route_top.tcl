@@ -44,9 +44,3 @@ set ::eco_full_route 1
 # to -200 ps so that its layout and sign-off figures exist; the misses stay open until the tree is balanced on
 # those estimates.
 set ::detailed_route_setup_floor -200
-
-# the second ECO round is held for the first full pass: routing every net again, the first round's two passes took
-# 171 minutes of detailed routing on 4 threads (run route-fritzlar_rdx-views), which leaves no room in one
-# working session for a second round before the top's GDS and sign-off. what the first round leaves stands in the
-# stage reports and in sign-off.
-set ::eco_held 5_3_eco
