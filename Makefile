@@ -159,10 +159,11 @@ ci:
 signoff:
 	$(PYTHON) tests/full.py
 
-# small layout pictures of the placed levels for runs/ and the README
+# small layout pictures of the levels for runs/ and the README, from the final database where a level has one
 pictures:
 	for level in $(LEVELS); do \
-	  $(OPENROAD) -python -exit flow/picture.py build/$$level/3_place.odb runs/$$level.png; \
+	  database=build/$$level/6_final.odb; [ -f $$database ] || database=build/$$level/3_place.odb; \
+	  $(OPENROAD) -python -exit flow/picture.py $$database runs/$$level.png; \
 	done
 
 # clock tree, routing and the final layout. each stage reports setup at the slow corner and hold at the fast one,

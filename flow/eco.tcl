@@ -62,7 +62,8 @@ proc electrical_violators {} {
 # the resizer leaves a net over its limit where its own estimate of the wire is short, as on the line bus over
 # the banks (25 fF routed against about 9 fF estimated, run signoff-rdx_group-second). each net that the extraction
 # still finds over gets a buffer: next to its driver, which then drives only that buffer, or halfway to its loads
-# where the driver is a buffer already.
+# where the driver is a buffer already. buffers and nets take prefixes of their own, since the resizer numbers each
+# kind apart: with one prefix the top's netlist held a buffer and a net both named eco_slew13597, which Yosys refuses.
 proc buffer_violators {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -114,7 +115,7 @@ proc buffer_violators {} {
       }
     }
     insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] \
-      [expr {double($y) / $dbu}]] -buffer_name eco_slew -net_name eco_slew
+      [expr {double($y) / $dbu}]] -buffer_name eco_slew_buffer -net_name eco_slew_net
     incr count
   }
   puts "eco: $count nets over their slew or capacitance limit buffered"
