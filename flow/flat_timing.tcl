@@ -4,7 +4,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set runs $::env(FLAT_RUNS)
 set out $::env(FLAT_OUT)
-set_thread_count $::env(THREADS)
+# run in sta, whose thread count comes from its command line (tests/flat/run.py)
 file mkdir $out
 
 proc need {path} {
@@ -16,7 +16,9 @@ proc need {path} {
 }
 
 # the kit's Liberty puts timing groups on some output pins, which the timer ignores
-suppress_message STA 1212
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+}
 foreach lib [concat $::env(LIBS) $::env(SRAM_LIBS)] {
   read_liberty [need $lib]
 }
@@ -46,11 +48,20 @@ set_propagated_clock [all_clocks]
 proc endpoint_slack {kind prefix} {
   set worst ""
   set endpoint ""
+  # the registers' data pins of the flat netlist, by the instance that holds them; the top's own with its outputs
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {$prefix eq "top"} {
+      if {![regexp {^u_(splitter|group[0-3])/} $name]} {
+        lappend pins $pin
+      }
+    } elseif {[string match "$prefix/*" $name]} {
+      lappend pins $pin
+    }
+  }
   if {$prefix eq "top"} {
-    set pins [get_pins -quiet -of_objects [get_cells -quiet *] -filter "direction == input"]
     set pins [concat $pins [all_outputs]]
-  } else {
-    set pins [get_pins -hierarchical -quiet $prefix/*]
   }
   if {[llength $pins] == 0} {
     puts "FLAT ERROR no endpoints under $prefix"

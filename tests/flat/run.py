@@ -64,8 +64,10 @@ def main():
             out.mkdir(parents=True, exist_ok=True)
             try:
                 with open(log, "w") as handle:
-                    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_init", "-no_splash", "-exit",
-                                             str(ROOT / "flow/flat_timing.tcl")], cwd=ROOT, env=environment,
+                    # OpenSTA alone: openroad's link_design wants a technology, which a netlist-only session lacks
+                    result = subprocess.run([os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-threads",
+                                             options.threads, "-exit", str(ROOT / "flow/flat_timing.tcl")],
+                                            cwd=ROOT, env=environment,
                                             stdout=handle, stderr=subprocess.STDOUT, timeout=7200)
             except subprocess.TimeoutExpired:
                 print(f"FAIL flat {mode} {corner}: time-out, see {log}")
@@ -73,7 +75,7 @@ def main():
                 continue
             summary = out / f"flat_{mode}_{corner}.txt"
             if result.returncode != 0 or "FLAT DONE" not in log.read_text() or not summary.is_file():
-                print(f"FAIL flat {mode} {corner}: openroad exit {result.returncode}, see {log}")
+                print(f"FAIL flat {mode} {corner}: sta exit {result.returncode}, see {log}")
                 failed += 1
                 continue
             values = {}
