@@ -207,3 +207,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - route-rdx_splitter-pass
+     - 89182d0
+     - rdx_splitter
+     - sign-off (FAIL), detailed route ended after 12 iterations, ECO held
+     - -224.4
+     - -230,023
+     - -41.4 (FF, sign-off)
+     - 527
+     - 339 (router), 31 (sign-off deck)
+     - 8,549
+   * - route-fritzlar_rdx-pass
+     - 9e8269b
+     - fritzlar_rdx
+     - sign-off (FAIL), both ECO rounds
+     - -73.4
+     - -346.2 (flow)
+     - -1.0 (FF, sign-off)
+     - 0
+     - 0 (router), 8 (sign-off deck, in the splitter)
+     - 4,542

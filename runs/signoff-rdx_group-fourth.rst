@@ -70,3 +70,6 @@ Port skew rose from 19.7 ps SS in run signoff-rdx_group-third to 47.8 ps here, w
 The layout picture ``runs/rdx_group.png`` is drawn from this run's final database.
 
 Rebuilt with the flow of commit d9d726c (``make final LEVEL=rdx_group THREADS=4``, then ``make views LEVEL=rdx_group``): the route stage, run again after its script's setup-floor change, gave 5_route.odb equal byte for byte to this run's; both ECO rounds ran again and gave the same databases, so the final database, GDS and the four views are equal byte for byte to those signed off here (``cmp``). The sign-off run itself was not repeated.
+
+Rebuilt again in an empty build folder on a new machine (flow of commit f8888e7, ``make final views LEVEL=rdx_group THREADS=4``, 70 minutes) and signed off whole (``signoff run signoff/rdx_group.toml -j 3``, about 15 minutes): SIGNOFF PASS, 28 passed, with every figure of the table above unchanged. The GDS was then streamed again by the stream script of commit 8d1d335, which names each LEF by its full path; KLayout's LayoutDiff finds its content identical to the signed one, while the bytes differ in the file's dates, so the whole run was repeated on it: SIGNOFF PASS, 28 passed, same figures. The flow's own port-clock report of this final layout (``make port-clock LEVEL=rdx_group``, with the final database and its extraction held as they stood by ``-o``, since the route script had changed in the meantime) puts the port skew on ``egress_data[483]_reg``: 251.5 ps at FF against a 203.7 ps mean of all registers (skew 47.8 ps), 385.3 against 341.4 ps at SS (43.9 ps).
+
