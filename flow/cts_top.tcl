@@ -16,36 +16,24 @@ read_constraints
 source $::env(FLOW_DIR)/wire_rc.tcl
 
 # partition insertion delay
-# a partition's view carries its own tree from the clk pin to its registers as max_clock_tree_path, and its
-# clock-to-output arcs include that delay. a view written from a placed partition has an ideal clock in its arcs,
-# so the tree path cannot exceed the fastest clock-to-output; such a view is balanced against no delay.
+# each partition's view gives the mean clock arrival at its registers in its first line (flow/views.tcl), which is
+# what its own port budgets count from. a view from a placed partition has an ideal clock and gives 0.
 proc insertion_delay {master} {
   set path [lsearch -inline -glob $::env(MACRO_LIBS) */$master.SS.lib]
   if {$path eq ""} {
     error "no slow view of $master among $::env(MACRO_LIBS)"
   }
   set handle [open $path]
-  set text [read $handle]
+  set first [gets $handle]
   close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tree]} {
-    error "$path has no max_clock_tree_path on its clock"
+  if {![regexp {^/\* register clock mean: ([0-9.]+) ps, (propagated|ideal) clock \*/$} $first -> mean kind]} {
+    error "$path gives no register clock mean in its first line"
   }
-  set fastest ""
-  set arc {timing_type : rising_edge;\s*cell_rise\([^)]*\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)}
-  foreach {-> first} [regexp -all -inline $arc $text] {
-    if {$fastest eq "" || $first < $fastest} {
-      set fastest $first
-    }
+  if {$kind eq "ideal" && $mean != 0.0} {
+    error "$path has an ideal clock and a mean of $mean ps"
   }
-  if {$fastest eq ""} {
-    error "$path has no clock-to-output arc"
-  }
-  if {$tree >= $fastest} {
-    puts "$master: tree path [format %.1f $tree] ps at SS is above its fastest clock-to-output\
-      [format %.1f $fastest] ps, so its view has an ideal clock"
-    return 0.0
-  }
-  return $tree
+  puts "$master: registers [format %.1f $mean] ps after its clk pin at SS, $kind clock"
+  return $mean
 }
 
 # partition clock pins

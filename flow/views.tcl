@@ -2,9 +2,18 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(VIEW_DATABASE)
 read_timing
 
+# the hand-off writes its views to a folder of its own
+set view_dir $::env(OUT)/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+
 # write_timing_model counts an input's driving cell into every arc, so the views are written without one
 set source [open $::env(SDC_FUNC)]
-set view_sdc $::env(OUT)/views/view.$::env(CORNER).sdc
+set view_sdc $view_dir/view.$::env(CORNER).sdc
+if {[info exists ::env(VIEW_SDC)]} {
+  set view_sdc $::env(VIEW_SDC)
+}
 set target [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
@@ -31,7 +40,20 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(OUT)/views/$::env(LEVEL).$::env(CORNER).lib
+# the view's arcs hold the level's own tree, whose mean arrival at the registers is what the top balances against.
+# the Liberty's max_clock_tree_path is the latest register, and a placed level's ideal clock has no tree, so the
+# mean is written as the view's first line.
+set view_lib $view_dir/$::env(LEVEL).$::env(CORNER).lib
+write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $view_lib.body
+set clock_mean [mean_clock_arrival clk]
+set clock_kind [expr {[info exists ::clock_tree_built] ? "propagated" : "ideal"}]
+set target [open $view_lib w]
+puts $target [format "/* register clock mean: %.1f ps, %s clock */" $clock_mean $clock_kind]
+set body [open $view_lib.body]
+fcopy $body $target
+close $body
+close $target
+file delete $view_lib.body
 if {$::env(CORNER) eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/views/$::env(LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL).lef
 }
