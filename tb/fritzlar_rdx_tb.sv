@@ -53,6 +53,68 @@ module fritzlar_rdx_tb;
     .east_ready
   );
 
+  // a second splitter on the engine's beats, because the links inside dut cannot be read from the bench
+  logic [1:0] standalone_reset_chain;
+  wire standalone_rst_n;
+  wire [1:0] standalone_scan_out;
+  logic standalone_west_valid;
+  logic standalone_west_config;
+  logic [3:0] standalone_west_lane_valid;
+  logic [511:0] standalone_west_data;
+  wire standalone_west_credit;
+  wire standalone_west_ready;
+  wire [3:0] link_valid;
+  wire [1:0] link_kind [4];
+  wire [1:0] link_slot_valid [4];
+  wire [2*FINE_WIDTH-1:0] link_fine [4];
+  wire [255:0] link_data [4];
+  logic [3:0] link_credit;
+
+  rdx_splitter standalone (
+    .clk,
+    .rst_n            (standalone_rst_n),
+    .scan_en,
+    .scan_in          (2'b00),
+    .scan_out         (standalone_scan_out),
+    .west_valid       (standalone_west_valid),
+    .west_config      (standalone_west_config),
+    .west_lane_valid  (standalone_west_lane_valid),
+    .west_data        (standalone_west_data),
+    .west_credit      (standalone_west_credit),
+    .west_ready       (standalone_west_ready),
+    .link0_valid      (link_valid[0]),
+    .link0_kind       (link_kind[0]),
+    .link0_slot_valid (link_slot_valid[0]),
+    .link0_fine       (link_fine[0]),
+    .link0_data       (link_data[0]),
+    .link0_credit     (link_credit[0]),
+    .link1_valid      (link_valid[1]),
+    .link1_kind       (link_kind[1]),
+    .link1_slot_valid (link_slot_valid[1]),
+    .link1_fine       (link_fine[1]),
+    .link1_data       (link_data[1]),
+    .link1_credit     (link_credit[1]),
+    .link2_valid      (link_valid[2]),
+    .link2_kind       (link_kind[2]),
+    .link2_slot_valid (link_slot_valid[2]),
+    .link2_fine       (link_fine[2]),
+    .link2_data       (link_data[2]),
+    .link2_credit     (link_credit[2]),
+    .link3_valid      (link_valid[3]),
+    .link3_kind       (link_kind[3]),
+    .link3_slot_valid (link_slot_valid[3]),
+    .link3_fine       (link_fine[3]),
+    .link3_data       (link_data[3]),
+    .link3_credit     (link_credit[3])
+  );
+
+  // the partition reset is synchronous, as from the reset register of the top
+  always @(posedge clk) begin
+    standalone_reset_chain <= {standalone_reset_chain[0], rst_n};
+  end
+
+  assign standalone_rst_n = standalone_reset_chain[1];
+
   // run control
   string test_name;
   int unsigned seed;
@@ -63,6 +125,7 @@ module fritzlar_rdx_tb;
 
   reference_model model;
   stimulus source;
+  link_model links;
 
   // reset sequencing
   int reset_request;
@@ -96,6 +159,11 @@ module fritzlar_rdx_tb;
   bit consume_held;
   int reset_free_percent;
   bit free_at_rise;
+
+  // standalone splitter: the beats accepted by the engine, its west credits and the ingress fifo entries in use
+  beat_t standalone_queue [$];
+  int standalone_credits;
+  int fifo_used [4];
 
   // east hold check
   bit hold_known;
@@ -131,8 +199,9 @@ module fritzlar_rdx_tb;
     finished = 1;
     $display("SUMMARY test=%s seed=%0d cycles=%0d beats_in=%0d tuples_in=%0d tuples_out=%0d full_lines=%0d",
       test_name, seed, cycle, model.beats_accepted, model.tuples_accepted, model.tuples_left, model.full_lines_left);
-    $display("SUMMARY partial_lines=%0d status_replies=%0d flush_done=%0d resets=%0d tuples_lost_in_reset=%0d errors=%0d",
-      model.partial_lines_left, model.replies_left, model.flush_beats_left, resets_seen, model.tuples_lost, errors);
+    $display("SUMMARY partial_lines=%0d status_replies=%0d flush_done=%0d resets=%0d tuples_lost_in_reset=%0d link_words=%0d errors=%0d",
+      model.partial_lines_left, model.replies_left, model.flush_beats_left, resets_seen, model.tuples_lost,
+      links.words_checked, errors);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -223,6 +292,7 @@ module fritzlar_rdx_tb;
         model.reset();
         source.reset();
         send_queue.delete();
+        standalone_queue.delete();
       end
     end
 
@@ -315,6 +385,7 @@ module fritzlar_rdx_tb;
         first_send_cycle = cycle;
       end
       model.accept(beat);
+      standalone_queue.push_back(beat);
     end else begin
       drive_west_idle();
     end
@@ -327,6 +398,81 @@ module fritzlar_rdx_tb;
       end
       if (west_credits > WEST_CREDITS) begin
         fail($sformatf("engine granted %0d west credits", west_credits));
+      end
+    end
+  endfunction
+
+  function automatic void drive_standalone_idle();
+    standalone_west_valid = 0;
+    standalone_west_config = 1'($urandom);
+    standalone_west_lane_valid = 4'($urandom);
+    for (int word = 0; word < 16; word++) begin
+      standalone_west_data[32*word +: 32] = $urandom;
+    end
+  endfunction
+
+  // the standalone splitter takes the engine's beats in the same order, under its own west credits, and its
+  // ingress fifos drain at the downstream's pace, so that its links fill up while the east port is stalled
+  function automatic void standalone_port();
+    link_word_t word;
+    beat_t beat;
+    bit pulse;
+
+    // words sent at the last rising edge
+    for (int group = 0; group < 4; group++) begin
+      if (link_valid[group] && standalone_west_ready) begin
+        word.kind = link_kind[group];
+        word.slot_valid = link_slot_valid[group];
+        word.fine = link_fine[group];
+        word.data = link_data[group];
+        links.check_word(group, word);
+        fifo_used[group]++;
+        if (fifo_used[group] > FIFO_ENTRIES) begin
+          fail($sformatf("link %0d: word sent without a credit", group));
+        end
+      end
+    end
+
+    if (!standalone_west_ready) begin
+      links.reset();
+      standalone_queue.delete();
+      standalone_credits = 0;
+      for (int group = 0; group < 4; group++) begin
+        fifo_used[group] = 0;
+      end
+      link_credit = '0;
+      drive_standalone_idle();
+      return;
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      case (east_mode)
+        EAST_STALLED: pulse = 0;
+        EAST_RANDOM: pulse = $urandom_range(99) < grant_percent;
+        default: pulse = 1;
+      endcase
+      pulse = pulse && fifo_used[group] > 0;
+      if (pulse) begin
+        fifo_used[group]--;
+      end
+      link_credit[group] = pulse;
+    end
+
+    if (standalone_credits > 0 && standalone_queue.size() > 0 && $urandom_range(9) > 0) begin
+      beat = standalone_queue.pop_front();
+      standalone_west_valid = 1;
+      standalone_west_config = beat.configuration;
+      standalone_west_lane_valid = beat.lane_valid;
+      standalone_west_data = beat.data;
+      standalone_credits--;
+      links.accept(beat);
+    end else begin
+      drive_standalone_idle();
+    end
+    if (standalone_west_credit) begin
+      standalone_credits++;
+      if (standalone_credits > WEST_CREDITS) begin
+        fail($sformatf("standalone splitter granted %0d west credits", standalone_credits));
       end
     end
   endfunction
@@ -367,10 +513,13 @@ module fritzlar_rdx_tb;
         check_reset_timing();
         east_port();
         west_port();
+        standalone_port();
         ready_seen = east_ready;
       end else begin
         drive_west_idle();
+        drive_standalone_idle();
         east_credit = 0;
+        link_credit = '0;
       end
       drive_reset();
       while (model.messages.size() > 0) begin
@@ -378,6 +527,9 @@ module fritzlar_rdx_tb;
       end
       while (source.messages.size() > 0) begin
         fail(source.messages.pop_front());
+      end
+      while (links.messages.size() > 0) begin
+        fail(links.messages.pop_front());
       end
       if (cycle >= MAXIMUM_CYCLES) begin
         fail($sformatf("watchdog: test did not finish in %0d cycles", MAXIMUM_CYCLES));
@@ -454,12 +606,17 @@ module fritzlar_rdx_tb;
     send_flush();
     wait_sent();
     limit = cycle + DRAIN_CYCLES;
-    while (!model.empty() && cycle < limit) begin
+    while (!(model.empty() && links.empty() && standalone_queue.size() == 0) && cycle < limit) begin
       @(posedge clk);
     end
     if (!model.empty()) begin
       fail($sformatf("not drained in %0d cycles", DRAIN_CYCLES));
       model.report_outstanding();
+    end
+    if (!links.empty() || standalone_queue.size() > 0) begin
+      fail($sformatf("standalone splitter not drained in %0d cycles, %0d beats not sent to it", DRAIN_CYCLES,
+        standalone_queue.size()));
+      links.report_outstanding();
     end
     wait_cycles(30);
   endtask
@@ -1066,9 +1223,17 @@ module fritzlar_rdx_tb;
     window_start = -1;
     window_end = -1;
     window_tuples = 0;
+    standalone_reset_chain = 2'b00;
+    standalone_credits = 0;
+    link_credit = '0;
+    for (int group = 0; group < 4; group++) begin
+      fifo_used[group] = 0;
+    end
     model = new();
     source = new();
+    links = new();
     drive_west_idle();
+    drive_standalone_idle();
 
     period_ns = 0.0;
     if (!$value$plusargs("test=%s", test_name)) begin

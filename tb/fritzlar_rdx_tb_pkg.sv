@@ -113,6 +113,19 @@ package fritzlar_rdx_tb_pkg;
     int epoch;
   } status_t;
 
+  localparam logic [1:0] LINK_TUPLES = 2'd0;
+  localparam logic [1:0] LINK_FLUSH = 2'd1;
+  localparam logic [1:0] LINK_STATUS = 2'd2;
+
+  localparam int FIFO_ENTRIES = 64;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] slot_valid;
+    logic [2*FINE_WIDTH-1:0] fine;
+    logic [255:0] data;
+  } link_word_t;
+
   typedef enum int {KEYS_SPREAD, KEYS_GROUP, KEYS_PARTITION, KEYS_HOT, KEYS_ORDERED} key_mode_t;
 
   function automatic logic [63:0] hash_key(logic [63:0] key);
@@ -166,6 +179,21 @@ package fritzlar_rdx_tb_pkg;
         text = {text, $sformatf(" %0d:%08h", lane, data[128*lane+32 +: 32])};
       end else begin
         text = {text, $sformatf(" %0d:%0s", lane, data[128*lane +: 128] == '0 ? "empty" : "not-zero")};
+      end
+    end
+    return text;
+  endfunction
+
+  // sequence numbers of the tuples in a link word, as in describe_tuples
+  function automatic string describe_word(link_word_t word);
+    string text;
+    text = $sformatf("kind %0d slots %b fine %0d,%0d", word.kind, word.slot_valid, word.fine[FINE_WIDTH-1:0],
+      word.fine[FINE_WIDTH +: FINE_WIDTH]);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (word.data[128*slot +: 128] == '0) begin
+        text = {text, $sformatf(" %0d:zero", slot)};
+      end else begin
+        text = {text, $sformatf(" %0d:%08h", slot, word.data[128*slot+32 +: 32])};
       end
     end
     return text;
@@ -431,6 +459,142 @@ package fritzlar_rdx_tb_pkg;
       for (int group = 0; group < 4; group++) begin
         if (expected_status[group].size() > 0) begin
           error($sformatf("group %0d: %0d status replies outstanding", group, expected_status[group].size()));
+        end
+      end
+    endfunction
+
+  endclass
+
+  // expected words on each link of a splitter, in order, from the beats sent to it
+  class link_model;
+
+    radix_config_t radix;
+    link_word_t expected [4][$];
+    longint words_checked;
+    string messages [$];
+
+    function new();
+      words_checked = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      radix = RESET_CONFIG;
+      for (int group = 0; group < 4; group++) begin
+        expected[group].delete();
+      end
+    endfunction
+
+    function void error(string message);
+      messages.push_back(message);
+    endfunction
+
+    function void push_marker(int group, logic [1:0] kind, int fine);
+      link_word_t word;
+      word.kind = kind;
+      word.slot_valid = 2'b00;
+      word.fine = '0;
+      word.fine[FINE_WIDTH-1:0] = FINE_WIDTH'(fine);
+      word.data = '0;
+      expected[group].push_back(word);
+    endfunction
+
+    function void flush();
+      for (int group = 0; group < 4; group++) begin
+        push_marker(group, LINK_FLUSH, 0);
+      end
+    endfunction
+
+    // one word for each pair of a group's tuples, lower lanes first
+    function void add_tuples(beat_t beat);
+      link_word_t word [4];
+      int fill [4];
+      int partition;
+      int group;
+      for (group = 0; group < 4; group++) begin
+        fill[group] = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat.lane_valid[lane]) begin
+          partition = partition_of(beat.data[128*lane+64 +: 64], radix);
+          group = partition / FINE_PARTITIONS;
+          if (fill[group] % 2 == 0) begin
+            word[group].kind = LINK_TUPLES;
+            word[group].slot_valid = 2'b01;
+            word[group].fine = '0;
+            word[group].fine[FINE_WIDTH-1:0] = FINE_WIDTH'(partition % FINE_PARTITIONS);
+            word[group].data = '0;
+            word[group].data[127:0] = beat.data[128*lane +: 128];
+          end else begin
+            word[group].slot_valid = 2'b11;
+            word[group].fine[FINE_WIDTH +: FINE_WIDTH] = FINE_WIDTH'(partition % FINE_PARTITIONS);
+            word[group].data[255:128] = beat.data[128*lane +: 128];
+            expected[group].push_back(word[group]);
+          end
+          fill[group]++;
+        end
+      end
+      for (group = 0; group < 4; group++) begin
+        if (fill[group] % 2 == 1) begin
+          expected[group].push_back(word[group]);
+        end
+      end
+    endfunction
+
+    function void accept(beat_t beat);
+      radix_config_t requested;
+      logic [9:0] field;
+      if (!beat.configuration) begin
+        add_tuples(beat);
+        return;
+      end
+      case (beat.data[1:0])
+        OPCODE_SET_RADIX: begin
+          requested.coarse_position = beat.data[13:8];
+          requested.fine_position = beat.data[21:16];
+          requested.hash_enable = beat.data[24];
+          if (requested != radix) begin
+            flush();
+            radix = requested;
+          end
+        end
+        OPCODE_FLUSH: flush();
+        OPCODE_STATUS: begin
+          field = beat.data[41:32];
+          push_marker(int'(field[FINE_WIDTH +: 2]), LINK_STATUS, int'(field[FINE_WIDTH-1:0]));
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void check_word(int group, link_word_t word);
+      link_word_t expected_word;
+      words_checked++;
+      if (expected[group].size() == 0) begin
+        error($sformatf("link %0d: unexpected word %0s", group, describe_word(word)));
+        return;
+      end
+      expected_word = expected[group].pop_front();
+      if (word != expected_word) begin
+        error($sformatf("link %0d: got word %0s, expected %0s", group, describe_word(word),
+          describe_word(expected_word)));
+      end
+    endfunction
+
+    function bit empty();
+      for (int group = 0; group < 4; group++) begin
+        if (expected[group].size() > 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void report_outstanding();
+      for (int group = 0; group < 4; group++) begin
+        if (expected[group].size() > 0) begin
+          error($sformatf("link %0d: %0d words outstanding, the next %0s", group, expected[group].size(),
+            describe_word(expected[group][0])));
         end
       end
     endfunction
