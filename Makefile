@@ -274,17 +274,65 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call port_clock_rule,$(corner))))
 port-clock: $(foreach corner,$(VIEW_CORNERS),$(OUT)/reports/final_port_clock_$(corner).txt)
 	cat $^
 
-# hand-off views of a routed level: GDS, abstract, Liberty at each corner, netlist, parasitics and constraints by
-# mode, all from the final database
-HANDOFF := $(OUT)/handoff
+# hand-off views of a level, every one from its final layout: GDS, abstract, Liberty at each corner, each corner in a
+# session of its own, netlist, parasitics, constraints by mode and the pin order of its edges. the kit has one set of
+# extraction rules, so its one extraction stands for every corner. HANDOFF_SOURCE=keep takes the final layout and the
+# partitions' views as they stand, without their stages.
+HANDOFF ?= $(OUT)/handoff
+HANDOFF_SOURCE ?= build
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_VIEWS := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).pins.txt $(LEVEL).func.sdc $(LEVEL).shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(LEVEL).$(corner).lib $(LEVEL).$(corner).spef)
+ifeq ($(HANDOFF_SOURCE),keep)
+HANDOFF_INPUTS :=
+else
+HANDOFF_INPUTS := $(OUT)/6_final.gds $(PARTITION_LEFS)
+endif
 
-handoff: $(OUT)/6_final.gds $(OUT)/views/$(LEVEL).lef $(OUT)/6_final.spef
-	mkdir -p $(HANDOFF)
-	cp $(OUT)/6_final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(OUT)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL).$(corner).lib) $(HANDOFF)/
-	cp $(OUT)/6_final.spef $(HANDOFF)/$(LEVEL).spef
-	for mode in func shift; do \
-	  HANDOFF=$(HANDOFF) HANDOFF_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl \
-	    > $(OUT)/logs/handoff_$$mode.log 2>&1 || { tail -n 20 $(OUT)/logs/handoff_$$mode.log; exit 1; }; \
+define handoff_session
+$(2) $(3) > $(HANDOFF_LOGS)/$(LEVEL)_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(LEVEL)_$(1).log; exit 1; }
+endef
+
+define handoff_view
+$(call handoff_session,views_$(1),LIBS="$(CELL_LIBS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" CORNER=$(1) \
+  VIEW_DATABASE=$(OUT)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(LEVEL).$(1).spef VIEW_DIR=$(HANDOFF) \
+  VIEW_SDC=$(HANDOFF_LOGS)/$(LEVEL).view.$(1).sdc,$(OPENROAD) -no_init -no_splash -exit flow/views.tcl)
+endef
+
+define handoff_constraints
+$(call handoff_session,$(1),HANDOFF=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_SPEF=$(HANDOFF)/$(LEVEL).SS.spef,\
+  $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+endef
+
+handoff: $(HANDOFF_INPUTS)
+	for input in $(OUT)/6_final.odb $(OUT)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(call PARTITION_LIBS,$(corner))); do \
+	  test -s $$input || { echo "no $$input"; exit 1; }; \
 	done
-	ls -l $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(OUT)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	$(call handoff_session,extract,EXTRACT_DATABASE=$(OUT)/6_final.odb EXTRACT_SPEF=$(HANDOFF)/$(LEVEL).SS.spef,\
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+	ln -f $(HANDOFF)/$(LEVEL).SS.spef $(HANDOFF)/$(LEVEL).TT.spef
+	ln -f $(HANDOFF)/$(LEVEL).SS.spef $(HANDOFF)/$(LEVEL).FF.spef
+	$(call handoff_view,SS)
+	$(call handoff_view,TT)
+	$(call handoff_view,FF)
+	$(call handoff_constraints,func)
+	$(call handoff_constraints,shift)
+	$(call handoff_session,pins,,$(OPENROAD) -python -exit flow/pin_order.py $(OUT)/6_final.odb $(HANDOFF)/$(LEVEL).pins.txt)
+	$(PYTHON) flow/check_handoff.py $(HANDOFF) $(LEVEL) \
+	  $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)/6_final.gds) \
+	  > $(HANDOFF_LOGS)/$(LEVEL)_check.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/$(LEVEL)_check.log; exit $$status
+
+.PHONY: handoff-all pins
+handoff-all:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff; done
+
+# the pin order of every level's edges, kept in doc/pins
+PIN_ORDER_DIR ?= doc/pins
+
+pins:
+	for level in $(LEVELS); do \
+	  $(OPENROAD) -python -exit flow/pin_order.py build/$$level/6_final.odb $(PIN_ORDER_DIR)/$$level.txt; \
+	done

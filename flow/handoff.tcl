@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(OUT)/6_final.odb
 read_timing
-read_spef $::env(OUT)/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # each mode's constraints as the timer resolves them on the final layout, port budgets against the tree's mean
 set mode $::env(HANDOFF_MODE)

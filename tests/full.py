@@ -15,11 +15,12 @@ LEVELS = ("rdx_group", "rdx_splitter", "fritzlar_rdx")
 HOURS = 3600
 
 # the partitions first, since the top reads their views; each level's sign-off run goes to build/signoff/LEVEL,
-# where the flat timing reads its netlist and parasitics
+# where the flat timing reads its netlist and parasitics. the hand-off fails on a view that is missing or empty.
 STEPS = [
-    ("rdx_group to hand-off", ["make", "handoff", "LEVEL=rdx_group", f"THREADS={THREADS}"], 6 * HOURS),
-    ("rdx_splitter to hand-off", ["make", "handoff", "LEVEL=rdx_splitter", f"THREADS={THREADS}"], 6 * HOURS),
+    ("rdx_group to GDS", ["make", "final", "LEVEL=rdx_group", f"THREADS={THREADS}"], 6 * HOURS),
+    ("rdx_splitter to GDS", ["make", "final", "LEVEL=rdx_splitter", f"THREADS={THREADS}"], 6 * HOURS),
     ("fritzlar_rdx to GDS", ["make", "final", "LEVEL=fritzlar_rdx", f"THREADS={THREADS}"], 8 * HOURS),
+    ("hand-off views", ["make", "handoff-all", f"THREADS={THREADS}"], 2 * HOURS),
 ]
 for level in LEVELS:
     STEPS.append((f"signoff {level}", ["signoff", "run", f"signoff/{level}.toml", "-j", THREADS], 6 * HOURS))
