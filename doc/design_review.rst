@@ -84,7 +84,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The limit is divided as 2.4% at the top and 0.6% in each partition, and each bump is modelled as feed points spread over its pad.
      - first IR run at each level
-     - open, no IR run yet
+     - measured, run make-signoff: group 0.40%, splitter 0.38%, top 0.82% VDD and 0.84% VSS with each partition's current along its M6 pins (``tests/ir``); sign-off's own top figure (5.55%) draws each partition's current at one node and stands as a tool row
    * - R13
      - A status read returns four replies, because its marker goes into all four queues with the fine index alone and a group does not know its position. A read of partition 130 is answered for 2, 66, 130 and 194.
      - minor
@@ -107,7 +107,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The merge ORed four valid-masked arbitration registers of about 531 bits at the east register, so four 512-bit buses ran east along the 11.52 um merge band, about 2,100 wires against about 740 horizontal tracks. Global routing of the placed top overflowed 17,362 cells (run place-fritzlar_rdx).
      - serious
      - One slice a group holds its entries and arbitration register and ORs its masked beat into the bus from the west, so any cut of the band crosses one bus of 527 bits. The OR relies on one valid beat at most, which each slice asserts. The slices stay modules through synthesis, and the band lies on the groups' north edges, sized from the chain's tracks. The chain is combinational between the arbitration and east registers, so egress stays 4 cycles.
-     - sign-off bench, cycle-identical to the old merge; tests/latency; top placement and global route
-     - fixed in the RTL, routing open
+     - sign-off bench, cycle-identical to the old merge; tests/latency; top placement, global and detailed route
+     - fixed, run make-signoff: the top's global route has no overflow, its detailed route ends with no violation and LVS passes
 
 The review also recomputed the ingress and egress cycle counts, the bank read cycle, the hash stage, the port budgets, the 12 um channels, the pins on the group edges, the layer rules, the 64 usable FIFO entries, the two merge entries of each group and the 8 east credits, and found them to hold. The runs ``+test=uniform``, ``+test=skewed``, ``+test=fifo_full`` and ``+test=random`` and the placed timing of each level cover these.
