@@ -247,3 +247,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 323
      - 12 (router), 0 (sign-off deck)
      - 8,613
+   * - function-partitions
+     - 6f6ab98
+     - rdx_group (bench copy and cycle model)
+     - throughput by key order: one partition 664, two 608, built order 800; candidates modelled, none built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
