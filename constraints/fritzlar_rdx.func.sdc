@@ -14,6 +14,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# a partition's view has one clock-to-output arc, from its late analysis with the kit's larger pin capacitances, and
+# the early derate then applies to that figure. flat timing read 33.6 ps less hold at the merge entries from u_group0
+# than the top's own run (run make-signoff); the early delays inside the group are 0.949 of the late ones at SS and
+# 0.955 at FF, so the views' early arcs take 10%
+set_timing_derate -early 0.90 -cell_delay [get_cells {u_group0 u_group1 u_group2 u_group3 u_splitter}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

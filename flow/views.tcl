@@ -8,7 +8,8 @@ if {[info exists ::env(VIEW_DIR)]} {
   set view_dir $::env(VIEW_DIR)
 }
 
-# write_timing_model counts an input's driving cell into every arc, so the views are written without one
+# write_timing_model counts an input's driving cell into every arc, and an output's load into its arrival while the
+# arc's table adds the top's load again, so the views are written with neither
 set source [open $::env(SDC_FUNC)]
 set view_sdc $view_dir/view.$::env(CORNER).sdc
 if {[info exists ::env(VIEW_SDC)]} {
@@ -16,7 +17,7 @@ if {[info exists ::env(VIEW_SDC)]} {
 }
 set target [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_load *" $line]} {
     puts $target $line
   }
 }
