@@ -257,3 +257,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
      - 
+   * - function-links
+     - b264441
+     - all three (bench, coverage, mutants)
+     - link words checked in the bench: splitter mutants 30 of 30, control 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

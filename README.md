@@ -30,7 +30,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6, splitter on M2 to M6; top signals on M2 to M7, power on M7 to M9 | signoff-rdx_group-fourth, route-rdx_splitter-pass, route-fritzlar_rdx-pass |
 | static IR drop | 0.6% in each partition, 2.4% at the top | group 0.40% (2.80 mV), splitter 0.38% (2.63 mV); top 5.55% (38.9 mV) at the one node where sign-off draws the splitter's current, 0.82% VDD and 0.84% VSS with each partition's current along its pins (own check) | make-signoff |
 | DRC, LVS | no error beyond a stock block's | group 0 DRC, LVS passes; splitter 31 DRC markers in 5 rules, 339 router violations, 48 LVS shorts; top 8 markers in the splitter's area, no routing violation, LVS passes | make-signoff |
-| coverage, mutants | 90% lines and branches; mutant bars | 100% and 100% at each level; splitter 29 of 30 and 19 of 20 (again after the entry-gate change), group 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | function-sweep, route-rdx_splitter-gate |
+| coverage, mutants | 90% lines and branches; mutant bars | 100% and 100% at each level; splitter 30 of 30 and 19 of 20 with the bench's link-word check, group 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | function-links |
 
 ## Tools
 
@@ -50,7 +50,7 @@ The test command is `make ci`. It runs, in two streams:
 
 and ends with one line `N passed, N failed`.
 
-A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a partition's GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC to `build/<level>/handoff/`. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
+A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. Its first run to the end took 2.5 hours on 8 threads with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
@@ -77,5 +77,5 @@ The incremental global routes after each repair may leave congestion at the spli
 - The top, on the splitter's final views, misses setup by 103.0 ps on west_valid into the splitter: the west inputs are budgeted from a merge register whose clock arrives 64.8 ps after the top's mean, while the splitter's registers sit at the mean. It misses output setup by 31.6 ps at east_data[57], its port skew is 73.2 ps at the east registers (98 of 536 over), and flat timing reads 33 ps less hold at the merge entries from u_group0 than the top's own run (run make-signoff).
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 42,240 cells against the 40,000 planned in its locked limits (41,348 before the entry-gate change; sign-off's size check allows 1.5 times that; run route-rdx_splitter-gate).
-- A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles; only a 17-tuple write window would hold every order.
+- A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles, and keys of one or two fine partitions to 664 and 608 (run function-partitions). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reaches 1,429 and 1,334 in the cycle model `model/rdx_cycle.py`; it is not built.
 - Two splitter mutants survive, both invisible at the engine's ports (runs function-sweep, route-rdx_splitter-gate): bit 0 of slot_valid on a link word is 1 in every tuple word and is never read by a group, so a mutant there changes only marker words from 00 to 01. The interface's link table still asks for 00 on markers while a group reads only bit 1; only a check on the link words would catch such a mutant.
