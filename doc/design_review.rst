@@ -111,3 +111,87 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - fixed, run make-signoff: the top's global route has no overflow, its detailed route ends with no violation and LVS passes
 
 The review also recomputed the ingress and egress cycle counts, the bank read cycle, the hash stage, the port budgets, the 12 um channels, the pins on the group edges, the layer rules, the 64 usable FIFO entries, the two merge entries of each group and the 8 east credits, and found them to hold. The runs ``+test=uniform``, ``+test=skewed``, ``+test=fifo_full`` and ``+test=random`` and the placed timing of each level cover these.
+
+Review of the splitter distribution change
+------------------------------------------
+
+The splitter's worst setup class ran from its one distribution register through the lane match and rank count of each group's dispatch and long select fanouts into the word queues, and its four queues drew together at the east end of the band. The change computes the lane selects once in the west buffer, places a distribution register under each group, drives ``west_ready`` and ``west_credit`` from registers of their own, and loads the west port register without a clock gate (Fritzlar-RDX specification, Pipeline and Reset). It was reviewed before the RTL against the specification, the interface and the RTL before the change, in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Four distribution registers and the wider west buffer entries bring the splitter to about 13,600 flip-flops, and the band of 427.008 x 36.864 um then starts at 54.6%, outside the floorplan check's 50% +- 3.
+     - serious
+     - The band is sized at 50% from the new synthesis, 40.128 um tall, and the groups, the merge band and the die move north by 3.264 um (die 439.104 x 282.048 um).
+     - ``tests/floorplan`` utilization on a floorplan of the new netlist: 50.2%
+     - fixed at the floorplan; the top's floorplan, pins and grid are not yet rebuilt
+   * - D2
+     - The ready register and the local reset register both load ``rst_n``, so synthesis merges them and ``west_ready`` is again driven by the register of the whole reset tree. A keep attribute on the ready register alone keeps it and removes the reset register instead.
+     - serious
+     - A keep attribute on both procedures. The floorplan check holds ``west_ready`` and ``west_credit`` each to a flip-flop whose output has no other functional load.
+     - ``tests/floorplan`` port registers: fails on the netlist before the change (18 loads on the ``west_ready`` net, ``west_credit`` from a NOR2), passes on the new one (one inverter after each register)
+     - fixed
+   * - D3
+     - The head path from the west buffer already missed setup (-178.7 ps over 251 endpoints in run route-rdx_splitter-pins), mostly in the fanout of the head selects to every bit of the entry, and the change widens the entry, gives each head bit four loads along the band and puts the rank logic in series on the pass-through path.
+     - serious
+     - The head mux takes one-hot selects from registers of their own, one set of 9 for each 64 bits of the entry (90 flip-flops), loaded from the next head pointer and empty flag, so the ports do not change.
+     - ``tests/splitter_trace``; placement and global route of the new RTL
+     - fixed in the RTL; timing open until placement
+   * - D4
+     - Nothing holds each distribution register under its group, and the placer may draw all four together as it drew the queues, so the head words run back west again.
+     - moderate
+     - Each copy is found by its instance name (``g_group[k].u_distribution``) and may be anchored under its group at the floorplan, if a placement of the new RTL needs it.
+     - placement of the new RTL with each copy's median x and the cut counts
+     - open
+   * - D5
+     - The room loop (radix fields, room, ``beat_leaves``, write bits) already missed setup, now ends in four registers along the band, and the registered head selects add 90 loads to the next-state logic of ``beat_leaves``.
+     - moderate
+     - None in the RTL. The loop is read in the placement of the new RTL.
+     - placement of the new RTL
+     - open
+   * - D6
+     - Placed freely, the new ``west_credit`` register is drawn toward the credit counter, as the credit pulse register was, about 230 um east of its pin in run route-rdx_splitter-pass.
+     - moderate
+     - The floorplan places the ``west_ready`` and ``west_credit`` registers beside their pins.
+     - floorplan of the new netlist; sign-off output slack and port skew
+     - placed at the floorplan; timing open
+   * - D7
+     - The change adds about 1,800 cells to a splitter already above the locked 40,000 (44,036 against 42,240 in run route-rdx_splitter-gate).
+     - minor
+     - The specification's Size section gives the new count and its reason. Sign-off's size check allows 1.5 times the limit.
+     - synthesis: 44,036 cells, 13,660 flip-flops, 34 clock gates
+     - open, as before the change
+   * - D8
+     - While a head waits, all four distribution registers load it every cycle, about 2,200 flip-flops in place of 550.
+     - minor
+     - None. Their gate stays on ``head_valid`` to keep the room loop out of the clock gate's enable.
+     - sign-off power of the uniform workload
+     - open, not run
+   * - D9
+     - Of the 64 lane selects 24 are constant, so an entry holds 586 bits and a distribution register 10 selects, not 610 and 16. Each select of a slot still drives 134 loads in its group.
+     - minor
+     - The RTL sets the constant selects to zero, and the documents give the widths that synthesis keeps. A copy of each select register for each bank is left to placement.
+     - synthesis: 4,688 entry and 2,200 distribution flip-flops
+     - fixed for the widths, open for the select fanout
+   * - D10
+     - A lost reset of the write bits of one distribution register changes only ``link_fine`` and ``link_data`` while ``link_valid`` is low during reset, so the bench passes it. The scan chains grow to about 6,830 flip-flops each.
+     - minor
+     - The port trace compares those fields at every cycle.
+     - ``tests/splitter_trace`` fails on that fault in the reset and both random runs; sign-off mutants catch 30 of 30 and 19 of 20
+     - covered; crossings not run
+   * - D11
+     - One distribution register for each pair of groups fits the band of 36.864 um (51.6%) with the same port behaviour.
+     - minor
+     - Not taken. One register under each group keeps every output under its group, and the band grows instead (D1).
+     - none
+     - not taken
+
+The review also worked through queue room across the four registers, flush and status markers, a set radix that changes the configuration, a reset in mid-traffic and the first cycles after it, full queues with no link credit, a beat passed straight through the empty buffer, and beats to one group with the queue's tail odd and even, and found the port behaviour unchanged in each. The credit register's equation equals the AND of the reset register and the pulse register in every cycle, including the first edge of a reset. ``tests/splitter_trace`` covers these cases: it runs every bench test of the splitter twice, with the splitter RTL before the change and with the current RTL, and compares every splitter port at every cycle, 10 of 10 runs equal. The west port register without a clock gate is covered by the same check, since its fields are read only with ``port_valid``. ``tests/latency`` gives ingress 6 and egress 4 for every group, and ``tests/fourstate`` finds no unknown control output after reset.

@@ -62,10 +62,10 @@ Splitter
      - hash of the four keys, coarse and fine radix of each lane, decode of configuration packets
    * - 3
      - west buffer, 8 beats
-     - holds a beat with its radix fields while a target queue has no room, and is passed through in the same cycle while empty
+     - holds a beat with its fine indexes, its lane selects and the words it writes into each queue while a target queue has no room, and is passed through in the same cycle while empty
    * - 4
-     - distribution register
-     - carries the beat from the hash logic at the west end toward the queues under the groups
+     - distribution register, one under each group
+     - holds the beat and the lane selects of its group next to that group's queue
    * - 5
      - word queue, 4 words of 2 tuples for each group
      - turns a beat into words for each group, with the fine index of each tuple
@@ -76,6 +76,8 @@ Splitter
 The hash is the product over GF(2) of the key with the fixed 64 x 64 matrix of Fritzlar-RDX interface, Hash and radix. Its rows hold 22 to 48 set bits, so a lane needs 2,035 two-input XOR gates before synthesis shares terms and its deepest parity tree has six levels. The coarse and fine radix are taken by rotating the hash (or the raw key with hashing disabled) right by the configured positions.
 
 A beat leaves the west buffer only when each queue that it targets has room for its words and for the words of the beats already in the distribution register. Its west credit is returned in that cycle. A beat with 1 or 2 tuples for a group becomes one word for that group, and a beat with 3 or 4 becomes two words, the lower lanes first. A flush becomes a marker word in all four queues. A status read becomes a marker word only in the queue of the group that it names, because a group does not know its position and would otherwise answer for its own fine partition of the same index. A set radix packet that changes a position or the hash enable is handled as a flush first, and the new fields apply from the next beat. No line then mixes tuples split by two configurations.
+
+The lane selects are computed once, from the hash and radix register, and travel with the beat. For each group and each rank r (the r-th tuple of that group, counted from lane 0) a one-hot select names the lane that holds it. A tuple of rank r sits in lane r or above, so 10 of the 16 selects of a group can be set, 40 in all, and a west buffer entry holds 586 bits. Each group's distribution register holds the beat, the group's 10 selects and the group's two write bits, and its queue steers ranks 0 and 1 to the bank of its tail and ranks 2 and 3 to the other bank. No lane match or rank count lies between the distribution register and the queue entries, and the outputs of each distribution register stay under its group. The west buffer's head is selected by registers of its own, one set of 9 one-hot selects for each 64 bits of the entry, loaded from the next state of the head pointer and the empty flag, so that no select drives the whole entry.
 
 Each link has a credit counter beside its link register. It starts at 64, one for each FIFO entry, is decremented for each word sent and incremented for each credit pulse from the group.
 
@@ -159,7 +161,7 @@ edge  register                                                       place
 ====  =============================================================  ====================================================
 0     west port register                                             west end of the splitter band
 1     hash and radix register, west buffer passed through behind it  west end of the splitter band
-2     distribution register                                          splitter band, between the hash logic and the queues
+2     distribution register of the group                             splitter band, under the group
 3     word queue of the group                                        splitter band, under the group
 4     link register                                                  north edge of the splitter, under the group
 5     ingress register                                               south edge of the group
@@ -247,7 +249,7 @@ mode       period  ``scan_en``         use
 
 Setup is checked at the SS corner (0.63 V, 100 C) and hold at SS and at FF (0.77 V, 0 C), with 30 ps setup and 8 ps hold uncertainty, 5% on-chip variation on cells and nets, and the 10% macro derate above. The TT corner (0.70 V, 25 C) is not used for timing sign-off and serves the hand-off views.
 
-Register banks with one load enable and 16 or more bits are clock gated through ``rdx_clock_gate``, which wraps the kit's ICG cell and connects ``scan_en`` to its test enable (SE). All gates are therefore open during shift. Wherever a gated bank has a reset value, the gate's enable includes the local reset, because a gated bank with a synchronous reset would otherwise see no clock edge during reset. Each partition builds its own clock tree from its ``clk`` pin, and the top balances its tree to the partitions' ``clk`` pins against their insertion delay, so that the registers at both ends of a channel see one clock. The SRAM clock pins are balanced with the registers that drive and capture them. Clock insertion delay is measured once the clock trees are built, and no tree has been built yet.
+Register banks with one load enable and 16 or more bits are clock gated through ``rdx_clock_gate``, which wraps the kit's ICG cell and connects ``scan_en`` to its test enable (SE). All gates are therefore open during shift. Wherever a gated bank has a reset value, the gate's enable includes the local reset, because a gated bank with a synchronous reset would otherwise see no clock edge during reset. The splitter's west port register loads every cycle without a gate. A gate there would take its enable straight from ``west_valid``, late in the cycle, and its clock pin early in the tree, and every use of the register's fields is qualified by its valid bit. Each partition builds its own clock tree from its ``clk`` pin, and the top balances its tree to the partitions' ``clk`` pins against their insertion delay, so that the registers at both ends of a channel see one clock. The SRAM clock pins are balanced with the registers that drive and capture them. Clock insertion delay is measured once the clock trees are built, and no tree has been built yet.
 
 Every signal that crosses a partition edge is launched by a register next to its pin and crosses one channel, or enters the merge band. The cycle is divided between the levels as below, and the partition constraints hold each side to its part.
 
@@ -316,7 +318,7 @@ level             run                   worst setup slack  total negative slack
 Reset
 -----
 
-``rst_n`` passes through a two-stage synchronizer (``rdx_reset_sync``) at the top. The synchronized reset is registered once at the top and once more at each partition edge and in the merge, so that the flip-flops of all levels leave reset in the same cycle. All functional flip-flops use a synchronous reset, since the ASAP7 scan flip-flops have no asynchronous one. The fan-out of each local reset register is timed as an ordinary path at 1.0 GHz. The path from ``rst_n`` to the first synchronizer stage is constrained as an asynchronous input with a written reason. ``west_ready`` and ``east_ready`` and the timing of reset at the ports are specified in Fritzlar-RDX interface, Clock and reset.
+``rst_n`` passes through a two-stage synchronizer (``rdx_reset_sync``) at the top. The synchronized reset is registered once at the top and once more at each partition edge and in the merge, so that the flip-flops of all levels leave reset in the same cycle. All functional flip-flops use a synchronous reset, since the ASAP7 scan flip-flops have no asynchronous one. The fan-out of each local reset register is timed as an ordinary path at 1.0 GHz. In the splitter, ``west_ready`` and ``west_credit`` come from registers of their own that drive nothing else. The ready register loads ``rst_n`` as the local reset register does, and both carry a keep attribute, because synthesis would otherwise merge them and put the port back on the reset tree. The credit register loads the next credit pulse ANDed with ``rst_n`` and clears in reset, which gives the port the same cycle as an AND of the reset register and a pulse register. The floorplan check holds both ports to a flip-flop whose output has no other functional load. The path from ``rst_n`` to the first synchronizer stage is constrained as an asynchronous input with a written reason. ``west_ready`` and ``east_ready`` and the timing of reset at the ports are specified in Fritzlar-RDX interface, Clock and reset.
 
 Scan
 ----
@@ -326,12 +328,12 @@ Scan flip-flops are swapped in after synthesis and stitched by location, two cha
 ======  ==========================  ============================  ==================================
 chains  level                       flip-flops a chain, estimate  flip-flops, run place-fritzlar_rdx
 ======  ==========================  ============================  ==================================
-0, 1    ``rdx_splitter``            5,500                         5,852 and 5,851
+0, 1    ``rdx_splitter``            6,830                         5,852 and 5,851
 2 to 9  ``rdx_group``, two a copy   2,300                         2,430 and 2,429
 10, 11  ``fritzlar_rdx`` top logic  2,700                         3,443 and 3,443
 ======  ==========================  ============================  ==================================
 
-At 100 MHz the longest chain loads in about 59 us. The chains have not yet been simulated in shift.
+The run's splitter chains predate the distribution register under each group, and the splitter's estimate follows the 13,660 flip-flops that synthesis now gives. At 100 MHz the longest chain loads in about 69 us. The chains have not yet been simulated in shift.
 
 Floorplan
 ---------
@@ -358,17 +360,17 @@ The splitter band height follows from its flip-flops and from its horizontal tra
 
 The die height is the splitter band (32 um), the channel (12 um), the group (200 um) and the merge band with its margins (about 28 um), which is 272 um. The merge band is sized by the tracks of its 530-bit path to the east end, which takes 52% of the 1,022 tracks of 28 um, and not by its cells, whose 5,300 flip-flops take only 1,930 um2. The die width is 1.6 x 272 = 435 um. The row of groups takes at most 4 x 96 + 3 x 12 = 420 um, and the remainder at the east end holds the east port pins and their drivers.
 
-The placed outlines are set from the cell area of the first synthesis, with each flip-flop counted as its scan twin, and are those of run place-fritzlar_rdx. Utilization at the floorplan counts cells, taps and macros over the core.
+The outlines are set in ``flow/geometry.py`` from the cell area of synthesis, with each flip-flop counted as its scan twin. The group's are those of run place-fritzlar_rdx, and the splitter's follows its synthesis with a distribution register under each group. Utilization at the floorplan counts cells, taps and macros over the core.
 
 ================  ===================  ============  ===================================================
 level             outline (um)         utilization   origin in the die (um)
 ================  ===================  ============  ===================================================
-``rdx_group``     97.152 x 201.792     52.9%         x = 4.032 + i x 99.072, y = 53.568 for ``u_group<i>``
-``rdx_splitter``  427.008 x 36.864     50.1%         x = 4.032, y = 4.8
-``fritzlar_rdx``  435.072 x 278.784
+``rdx_group``     97.152 x 201.792     52.9%         x = 4.032 + i x 99.072, y = 56.832 for ``u_group<i>``
+``rdx_splitter``  427.008 x 40.128     50.2%         x = 4.032, y = 4.8
+``fritzlar_rdx``  439.104 x 282.048
 ================  ===================  ============  ===================================================
 
-The splitter band is 36.864 um tall, because its synthesized cells need more than the 32 um that its tracks ask for. The channels are 11.904 um and the merge band 11.52 um, and a column of 33.6 um east of ``u_group3`` holds the east register. The die is 1.56 times as wide as tall. Global routing at placement overflows in the north channel and the merge band, where the four line buses converge, and this is open.
+The splitter band is 40.128 um tall, because its synthesized cells need more than the 32 um that its tracks ask for. It was 36.864 um until the distribution register was placed under each group, which added about 1,950 flip-flops, and at that height the band would start at 54.6%, outside the floorplan check's 50% +- 3. At 50% the synthesized area of 7,019.0 um2 with 13,660 flip-flops needs 40.128 um, and a floorplan of that netlist starts at 50.2% (run synth-rdx_splitter-copies). The groups and the merge band therefore lie 3.264 um further north, and the die is 439.104 x 282.048 um (123,848 um2). The channels are 11.904 um and the merge band 11.52 um, and a column east of ``u_group3`` holds the east register. The die is 1.56 times as wide as tall. Global routing at placement overflows in the north channel and the merge band, where the four line buses converge, and this is open.
 
 In the group the banks stand at y = 110.232 um and x = 1.08, 31.86, 48.58 and 79.352 um, in orientations R180, MX, R180 and MX, which leaves bank channels of 14.06 um. A strip of rows 6.48 um tall above the banks holds the egress register and gives the line bus the M2 and M4 tracks that the banks block. The FIFO macros stand in R180 and MX pairs under the bank channels at y = 8.6 um.
 
@@ -431,8 +433,8 @@ Size
      - 44,000
      - 22,557 and 8 macros, with 4,859 flip-flops and 141 clock gates
    * - ``rdx_splitter``
-     - 11,700 flip-flops (west buffer 4,400, queues 4,350), 8,100 XOR2 in the hash, 13,600 AO21 in the read selects, 5,800 inverters after flip-flops, repeaters
-     - about 41,000
+     - 13,660 flip-flops (west buffer 4,795, queues 4,400, distribution registers 2,200), the XOR trees of the hash, the one-hot read selects, 8,500 inverters, repeaters
+     - about 44,000
      - 40,000
      - 41,348, with 11,703 flip-flops and 32 clock gates
    * - ``fritzlar_rdx`` top logic
@@ -443,6 +445,6 @@ Size
 
 The engine holds about 144,000 cells at first synthesis and 32 SRAM macros. ``FINE_PARTITIONS`` is set from the group's own count against 22,000 and not from the total, and the group stays at its estimate. Where the splitter or the top is off its estimate, its planned size is corrected here with the reason, and the groups do not make up the difference. SLVT cells make up at most 25% of the cells of each level, and LVT cells are unrestricted.
 
-The splitter is planned at about 41,000 cells, against an estimate of 20,000 and about 26,000 by its structures. The kit's flip-flops have only an inverted output, and about 5,800 inverters follow the splitter's 11,703 flip-flops. The one-hot AND-OR read selects of the west buffer and the word queues take about 13,600 AO21 cells. This is above the splitter's locked limit of 40,000 cells and is an open item. The size check of sign-off allows 1.5 times that limit (60,000).
+The splitter is planned at about 44,000 cells, against an estimate of 20,000 and about 26,000 by its structures. Synthesis of the current RTL gives 44,036 cells, 13,660 flip-flops and 34 clock gates (7,019.0 um2, run synth-rdx_splitter-copies), where the first synthesis gave 41,348 and run route-rdx_splitter-gate 42,240. The distribution register under each group adds 1,650 flip-flops over a single one, and the lane selects add 28 bits to each west buffer entry, while the lane match and rank count leave the four dispatch blocks. The kit's flip-flops have only an inverted output, so inverters follow most flip-flops. The one-hot AND-OR read selects of the west buffer and the word queues make up most of the remaining logic, and the cells that ABC maps them to vary by about 5% with equivalent forms of the RTL (44,008 to 46,330 cells, the higher with high-active head selects). This is above the splitter's locked limit of 40,000 cells and is an open item. The size check of sign-off allows 1.5 times that limit (60,000).
 
 The top logic is planned at about 14,300 cells, against an estimate of 11,000. The merge keeps one arbitration register for each group, four of about 531 bits, so that the arbitration needs no wide select in front of that register, and each slice adds its link of the chain, 524 AO21 cells, to the bus.

@@ -39,7 +39,8 @@ GROUP_WIDTH = snap_up(2 * CORE_MARGIN + 4 * BANK[0] + 2 * BANK_CHANNEL)
 GROUP_HEIGHT = snap_up((GROUP_CELLS + GROUP_MACROS + GROUP_TAPS) / GROUP_UTILIZATION / (GROUP_WIDTH - 2 * CORE_MARGIN)
                        + 2 * CORE_MARGIN)
 
-SPLITTER_CELLS = 6463.8 + 11703 * SCAN_GROWTH
+# the splitter's from its synthesis with a distribution register under each group, which added about 1,950 flops
+SPLITTER_CELLS = 7019.0 + 13660 * SCAN_GROWTH
 SPLITTER_TAPS = 40.0
 SPLITTER_UTILIZATION = 0.50
 SPLITTER_WIDTH_TARGET = 427.008

@@ -51,6 +51,7 @@ module rdx_splitter #(
   localparam int WORD_WIDTH = 4 + 2 * FINE_WIDTH + 256;
 
   logic                    local_reset_n;
+  logic                    ready_port;
 
   logic                    port_valid;
   logic                    port_config;
@@ -67,20 +68,11 @@ module rdx_splitter #(
   logic                    head_valid;
   logic                    beat_leaves;
   logic [1:0]              head_kind;
-  logic [3:0]              head_lane_valid;
-  logic [7:0]              head_coarse;
+  logic [63:0]             head_rank_select;
   logic [4*FINE_WIDTH-1:0] head_fine;
   logic [511:0]            head_data;
   logic [GROUPS-1:0]       head_need_one;
   logic [GROUPS-1:0]       head_need_two;
-
-  logic [1:0]              distribution_kind;
-  logic [3:0]              distribution_lane_valid;
-  logic [7:0]              distribution_coarse;
-  logic [4*FINE_WIDTH-1:0] distribution_fine;
-  logic [511:0]            distribution_data;
-  logic [GROUPS-1:0]       write_one;
-  logic [GROUPS-1:0]       write_two;
 
   logic [GROUPS-1:0]       room_one;
   logic [GROUPS-1:0]       room_two;
@@ -92,18 +84,23 @@ module rdx_splitter #(
   logic [255:0]            link_data [GROUPS];
   logic [GROUPS-1:0]       link_credit;
 
-  // partition reset register
-  always_ff @(posedge clk) begin
+  // partition reset register, and the port register of west_ready beside it. both load rst_n, and keep on both
+  // stops synthesis from merging them, which would leave the port on the reset tree.
+  (* keep *) always_ff @(posedge clk) begin
     local_reset_n <= rst_n;
   end
 
-  assign west_ready = local_reset_n;
+  (* keep *) always_ff @(posedge clk) begin
+    ready_port <= rst_n;
+  end
+
+  assign west_ready = ready_port;
   assign scan_out = '0;
 
   rdx_splitter_west_port u_west_port (
     .clk             (clk),
+    .rst_n           (rst_n),
     .local_reset_n   (local_reset_n),
-    .scan_en         (scan_en),
     .west_valid      (west_valid),
     .west_config     (west_config),
     .west_lane_valid (west_lane_valid),
@@ -151,54 +148,56 @@ module rdx_splitter #(
     .head_valid       (head_valid),
     .beat_leaves      (beat_leaves),
     .head_kind        (head_kind),
-    .head_lane_valid  (head_lane_valid),
-    .head_coarse      (head_coarse),
+    .head_rank_select (head_rank_select),
     .head_fine        (head_fine),
     .head_data        (head_data),
     .head_need_one    (head_need_one),
     .head_need_two    (head_need_two)
   );
 
-  rdx_splitter_distribution #(
-    .FINE_WIDTH (FINE_WIDTH)
-  ) u_distribution (
-    .clk                     (clk),
-    .local_reset_n           (local_reset_n),
-    .scan_en                 (scan_en),
-    .head_valid              (head_valid),
-    .beat_leaves             (beat_leaves),
-    .head_kind               (head_kind),
-    .head_lane_valid         (head_lane_valid),
-    .head_coarse             (head_coarse),
-    .head_fine               (head_fine),
-    .head_data               (head_data),
-    .head_need_one           (head_need_one),
-    .head_need_two           (head_need_two),
-    .distribution_kind       (distribution_kind),
-    .distribution_lane_valid (distribution_lane_valid),
-    .distribution_coarse     (distribution_coarse),
-    .distribution_fine       (distribution_fine),
-    .distribution_data       (distribution_data),
-    .write_one               (write_one),
-    .write_two               (write_two)
-  );
-
   // one queue and link for each group
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [WORD_WIDTH-1:0] even_word;
-    logic [WORD_WIDTH-1:0] odd_word;
-    logic [WORD_WIDTH-1:0] head_word;
-    logic                  tail_odd;
-    logic                  credit_available;
-    logic                  send;
+    logic [WORD_WIDTH-1:0]   even_word;
+    logic [WORD_WIDTH-1:0]   odd_word;
+    logic [WORD_WIDTH-1:0]   head_word;
+    logic                    tail_odd;
+    logic                    credit_available;
+    logic                    send;
+    logic [1:0]              distribution_kind;
+    logic [15:0]             distribution_select;
+    logic [4*FINE_WIDTH-1:0] distribution_fine;
+    logic [511:0]            distribution_data;
+    logic                    write_one;
+    logic                    write_two;
+
+    // the beat and this group's lane selects, registered under the group
+    rdx_splitter_distribution #(
+      .FINE_WIDTH (FINE_WIDTH)
+    ) u_distribution (
+      .clk                 (clk),
+      .local_reset_n       (local_reset_n),
+      .scan_en             (scan_en),
+      .head_valid          (head_valid),
+      .beat_leaves         (beat_leaves),
+      .head_kind           (head_kind),
+      .head_select         (head_rank_select[16*group +: 16]),
+      .head_fine           (head_fine),
+      .head_data           (head_data),
+      .head_need_one       (head_need_one[group]),
+      .head_need_two       (head_need_two[group]),
+      .distribution_kind   (distribution_kind),
+      .distribution_select (distribution_select),
+      .distribution_fine   (distribution_fine),
+      .distribution_data   (distribution_data),
+      .write_one           (write_one),
+      .write_two           (write_two)
+    );
 
     rdx_splitter_dispatch #(
-      .GROUP      (group),
       .FINE_WIDTH (FINE_WIDTH)
     ) u_dispatch (
       .kind        (distribution_kind),
-      .lane_valid  (distribution_lane_valid),
-      .coarse      (distribution_coarse),
+      .select      (distribution_select),
       .fine        (distribution_fine),
       .data        (distribution_data),
       .tail_odd    (tail_odd),
@@ -214,8 +213,8 @@ module rdx_splitter #(
       .scan_en          (scan_en),
       .even_word        (even_word),
       .odd_word         (odd_word),
-      .write_one        (write_one[group]),
-      .write_two        (write_two[group]),
+      .write_one        (write_one),
+      .write_two        (write_two),
       .credit_available (credit_available),
       .tail_odd         (tail_odd),
       .send             (send),

@@ -1,11 +1,9 @@
 module rdx_splitter_dispatch #(
-  parameter int GROUP = 0,
   parameter int FINE_WIDTH = rdx_pkg::FINE_WIDTH,
   localparam int WORD_WIDTH = 4 + 2 * FINE_WIDTH + 256
 ) (
   input  logic [1:0]              kind,
-  input  logic [3:0]              lane_valid,
-  input  logic [7:0]              coarse,
+  input  logic [15:0]             select,
   input  logic [4*FINE_WIDTH-1:0] fine,
   input  logic [511:0]            data,
   input  logic                    tail_odd,
@@ -16,12 +14,8 @@ module rdx_splitter_dispatch #(
   import rdx_pkg::LINK_TUPLES;
   import rdx_pkg::LINK_STATUS;
 
-  localparam logic [1:0] GROUP_CODE = 2'(GROUP);
   localparam int STATUS_FINE = 32;
 
-  logic [3:0]            lane_match;
-  logic [2:0]            preceding [4];
-  logic [3:0]            rank_select [4];
   logic                  takes_first [2];
   logic [3:0]            slot_select [2][2];
   logic [1:0]            slot_valid [2];
@@ -30,30 +24,9 @@ module rdx_splitter_dispatch #(
   logic [1:0]            word_kind [2];
   logic                  status_read;
 
-  // tuples of this group, lower lanes first
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_match[lane] = lane_valid[lane] & (coarse[2*lane +: 2] == GROUP_CODE);
-    end
-  end
-
-  always_comb begin
-    preceding[0] = 3'd0;
-    for (int lane = 1; lane < 4; lane++) begin
-      preceding[lane] = preceding[lane-1] + {2'd0, lane_match[lane-1]};
-    end
-  end
-
-  always_comb begin
-    for (int rank = 0; rank < 4; rank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        rank_select[rank][lane] = lane_match[lane] & (preceding[lane] == 3'(rank));
-      end
-    end
-  end
-
-  // the first word goes to the bank of the queue tail and the second word to the other bank. The lane
-  // selects are steered here so that no entry of the queue needs a mux of its own.
+  // the first word goes to the bank of the queue tail and takes ranks 0 and 1, the second word goes to the other
+  // bank and takes ranks 2 and 3. The lane selects are steered here so that no entry of the queue needs a mux of
+  // its own.
   assign takes_first[0] = ~tail_odd;
   assign takes_first[1] = tail_odd;
   assign status_read = kind == LINK_STATUS;
@@ -62,7 +35,7 @@ module rdx_splitter_dispatch #(
     for (int bank = 0; bank < 2; bank++) begin
       word_kind[bank] = takes_first[bank] ? kind : LINK_TUPLES;
       for (int slot = 0; slot < 2; slot++) begin
-        slot_select[bank][slot] = takes_first[bank] ? rank_select[slot] : rank_select[slot+2];
+        slot_select[bank][slot] = takes_first[bank] ? select[4*slot +: 4] : select[4*(slot+2) +: 4];
         slot_valid[bank][slot] = |slot_select[bank][slot];
         slot_fine[bank][slot] = '0;
         slot_tuple[bank][slot] = '0;

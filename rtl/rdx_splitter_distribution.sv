@@ -7,33 +7,29 @@ module rdx_splitter_distribution #(
   input  logic                    head_valid,
   input  logic                    beat_leaves,
   input  logic [1:0]              head_kind,
-  input  logic [3:0]              head_lane_valid,
-  input  logic [7:0]              head_coarse,
+  input  logic [15:0]             head_select,
   input  logic [4*FINE_WIDTH-1:0] head_fine,
   input  logic [511:0]            head_data,
-  input  logic [3:0]              head_need_one,
-  input  logic [3:0]              head_need_two,
+  input  logic                    head_need_one,
+  input  logic                    head_need_two,
   output logic [1:0]              distribution_kind,
-  output logic [3:0]              distribution_lane_valid,
-  output logic [7:0]              distribution_coarse,
+  output logic [15:0]             distribution_select,
   output logic [4*FINE_WIDTH-1:0] distribution_fine,
   output logic [511:0]            distribution_data,
-  output logic [3:0]              write_one,
-  output logic [3:0]              write_two
+  output logic                    write_one,
+  output logic                    write_two
 );
-
-  localparam int GROUPS = rdx_pkg::GROUPS;
 
   logic distribution_clock;
 
   // queue writes of the beat, zero unless it left the buffer
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
-      write_one <= '0;
-      write_two <= '0;
+      write_one <= 1'b0;
+      write_two <= 1'b0;
     end else begin
-      write_one <= head_need_one & {GROUPS{beat_leaves}};
-      write_two <= head_need_two & {GROUPS{beat_leaves}};
+      write_one <= head_need_one & beat_leaves;
+      write_two <= head_need_two & beat_leaves;
     end
   end
 
@@ -47,8 +43,7 @@ module rdx_splitter_distribution #(
 
   always_ff @(posedge distribution_clock) begin
     distribution_kind <= head_kind;
-    distribution_lane_valid <= head_lane_valid;
-    distribution_coarse <= head_coarse;
+    distribution_select <= head_select;
     distribution_fine <= head_fine;
     distribution_data <= head_data;
   end

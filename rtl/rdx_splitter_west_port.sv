@@ -1,7 +1,7 @@
 module rdx_splitter_west_port (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         local_reset_n,
-  input  logic         scan_en,
   input  logic         west_valid,
   input  logic         west_config,
   input  logic [3:0]   west_lane_valid,
@@ -16,11 +16,10 @@ module rdx_splitter_west_port (
 
   localparam logic [3:0] WEST_CREDITS = 4'd8;
 
-  logic       port_clock;
   logic [3:0] credits_pending;
-  logic       credit_pulse;
   logic       credit_pulse_next;
   logic [3:0] credits_kept;
+  logic       credit_port;
 
   // port register
   always_ff @(posedge clk) begin
@@ -31,14 +30,9 @@ module rdx_splitter_west_port (
     end
   end
 
-  rdx_clock_gate u_port_gate (
-    .clk       (clk),
-    .enable    (west_valid),
-    .scan_en   (scan_en),
-    .gated_clk (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
+  // the fields load every cycle without a clock gate: the gate's enable came straight from west_valid and missed
+  // its setup check. every use of the fields downstream is qualified by port_valid.
+  always_ff @(posedge clk) begin
     port_config <= west_config;
     port_lane_valid <= west_lane_valid;
     port_data <= west_data;
@@ -51,14 +45,20 @@ module rdx_splitter_west_port (
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       credits_pending <= WEST_CREDITS;
-      credit_pulse <= 1'b0;
     end else begin
       credits_pending <= beat_leaves ? credits_kept + 4'd1 : credits_kept;
-      credit_pulse <= credit_pulse_next;
     end
   end
 
-  // the pulse register clears one edge after the local reset falls, so the reset masks it
-  assign west_credit = credit_pulse & local_reset_n;
+  // port register of the credit. rst_n masks the pulse at the first edge of a reset, at which west_ready falls.
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      credit_port <= 1'b0;
+    end else begin
+      credit_port <= credit_pulse_next & rst_n;
+    end
+  end
+
+  assign west_credit = credit_port;
 
 endmodule

@@ -267,3 +267,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
      - 
+   * - synth-rdx_splitter-copies
+     - (this record's commit)
+     - rdx_splitter
+     - synthesis, early sign-off and floorplan of the distribution copies under each group; cycle-identical ports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,019.0

@@ -344,6 +344,53 @@ def utilization(report, database, targets, path, floorplan_path):
                 f"{target:.0f}%")
 
 
+# An output named in port_registers comes straight from a flip-flop, through buffers and inverters at most, and
+# every net on the way, the flop's output included, has no functional load besides the next cell. A scan input
+# counts as no load, since the chains join every flop.
+def functional_loads(net):
+    return [term for term in net.getITerms()
+            if term.isInputSignal() and not (term.getMTerm().getName() == "SI" and is_scan_flop(term.getInst().getMaster()))]
+
+
+def port_registers(report, database, targets):
+    problems = []
+    figures = []
+    for name in targets["port_registers"]:
+        term = database.block.findBTerm(name)
+        if term is None or term.getNet() is None:
+            problems.append(f"no connected port {name}")
+            continue
+        net = term.getNet()
+        expected = 0
+        path = []
+        while True:
+            loads = functional_loads(net)
+            if len(loads) != expected:
+                problems.append(f"{name}: net {net.getName()} after {' <- '.join(path) or 'the port'} has "
+                                f"{len(loads)} functional loads, {expected} expected")
+                break
+            drivers = [driver for driver in net.getITerms() if driver.isOutputSignal()]
+            if len(drivers) != 1:
+                problems.append(f"{name}: net {net.getName()} has {len(drivers)} drivers")
+                break
+            cell = drivers[0].getInst()
+            master = cell.getMaster()
+            path.append(f"{cell.getName()} ({master.getName()})")
+            if master.isSequential() and not is_clock_gate(master):
+                figures.append(f"{name} from {cell.getName()}, {len(path) - 1} buffer or inverter stages")
+                break
+            if not is_buffer(master) or len(path) > 20:
+                problems.append(f"{name}: driven by {' <- '.join(path)}, not a flip-flop")
+                break
+            net = input_net(cell)
+            expected = 1
+            if net is None:
+                problems.append(f"{name}: {cell.getName()} has no input net")
+                break
+    report.item(not problems, "port registers", "; ".join(figures + problems) or "none named",
+                "each named output driven by a flip-flop of its own", problems)
+
+
 def overlaps(box, zone):
     return box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]
 
@@ -842,6 +889,8 @@ def main():
     else:
         steps.append(("macros", lambda: report.item(len(database.macros) == targets["macros"], "macros",
                                                     str(len(database.macros)), str(targets["macros"]))))
+    if "port_registers" in targets:
+        steps.append(("port registers", lambda: port_registers(report, database, targets)))
     steps.append(("scan", lambda: scan(report, database, targets, variables, chains_path, settings["scan"])))
     steps.append(("SLVT share", lambda: slvt_share(report, database)))
     steps.append(("routing layers", lambda: routing_layers(report, database, level, variables)))

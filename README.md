@@ -50,6 +50,8 @@ The test command is `make ci`. It runs, in two streams:
 
 and ends with one line `N passed, N failed`.
 
+`tests/splitter_trace/run.py` runs every bench test of the splitter twice, with the splitter RTL of a revision (6f6ab98, before the distribution register under each group, by default) and with the checkout's, and fails at the first cycle at which a splitter port differs. It runs outside CI; `--bad CYCLE` flips one port bit to show it fail.
+
 A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. Its first run to the end took 2.5 hours on 8 threads with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
