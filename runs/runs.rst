@@ -268,7 +268,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
    * - synth-rdx_splitter-copies
-     - (this record's commit)
+     - 2fb34ad
      - rdx_splitter
      - synthesis, early sign-off and floorplan of the distribution copies under each group; cycle-identical ports
      - 
