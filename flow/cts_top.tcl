@@ -218,7 +218,10 @@ proc delay_pin {iterm} {
 # every round adds as many as the last round's delay a buffer says are missing, then legalizes and estimates the
 # whole design once for all items. measured before legalization, the stacked buffers read the merge band's registers
 # 100 ps early.
-proc grow {items limit} {
+# with centered set, an item stops within half a buffer's delay of its goal, from either side, and a round adds only
+# the whole buffers that three quarters of the missing delay takes: the partitions' chains, stopped at their goal
+# from below with whole rounds rounded up, came out 20 to 30 ps past the top's mean (run route-fritzlar_rdx-east).
+proc grow {items limit {centered 0}} {
   set state {}
   foreach item $items {
     dict set state [lindex $item 0] [dict create added 0 step 0.0 count 0 value 0.0]
@@ -238,13 +241,21 @@ proc grow {items limit} {
       dict set state $name value $value
       dict set state $name count 0
       set added [dict get $state $name added]
-      if {$value >= $goal || $added >= $limit} {
+      set step [dict get $state $name step]
+      set reach $goal
+      if {$centered && $step > 1.0} {
+        set reach [expr {$goal - 0.5 * $step}]
+      }
+      if {$value >= $reach || $added >= $limit} {
         continue
       }
-      set step [dict get $state $name step]
       set count 1
-      if {$step > 1.0} {
-        set count [expr {max(1, min($limit - $added, int(ceil(($goal - $value) / $step))))}]
+      # three quarters of what the last step says is missing, since legalizing a stack of new buffers spreads them
+      # and each then adds more than the last round's did: the partitions' chains overshot by 30 to 40 ps
+      if {$step > 1.0 && $centered} {
+        set count [expr {max(1, min($limit - $added, int(floor(0.75 * ($goal - $value) / $step))))}]
+      } elseif {$step > 1.0} {
+        set count [expr {max(1, min($limit - $added, int(ceil(0.75 * ($goal - $value) / $step))))}]
       }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         {*}$insert
@@ -260,6 +271,66 @@ proc grow {items limit} {
   return [dict map {name entry} $state { dict get $entry added }]
 }
 
+# port leaves
+# the east port registers stand in one column beside their pins, 220 um tall, and the tree behind their gate spread
+# them over 53 ps at SS (run place-fritzlar_rdx-east). each leaf net of port registers behind a gate, with only
+# registers on it, gets buffers ahead of its driver until its registers are within 5 ps of the latest such leaf of
+# the same gate; the branches are balanced against each other after. balanced against the latest leaf of any gate,
+# before the gates themselves were, one merge entry leaf took 8 buffers and then its gate's 11 (1,024.1 ps against a
+# mean of 849.7 ps at SS, run route-fritzlar_rdx-east).
+set leaves {}
+set leaf_gate {}
+foreach pin [port_clock::register_clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set leaf [sta::sta_to_db_net $net]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [gate_of $driver]
+  if {$gate eq ""} {
+    continue
+  }
+  set only_registers 1
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
+      set only_registers 0
+    }
+  }
+  if {!$only_registers} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  dict lappend leaves $name $pin
+  dict set leaf_gate $name [$gate getName]
+}
+set latest {}
+dict for {leaf pins} $leaves {
+  set gate [dict get $leaf_gate $leaf]
+  set arrival [mean_arrival $pins]
+  if {![dict exists $latest $gate] || $arrival > [dict get $latest $gate]} {
+    dict set latest $gate $arrival
+  }
+}
+set items {}
+dict for {leaf pins} $leaves {
+  lappend items [list $leaf [list mean_arrival $pins] [list delay_pin [[$block findInst $leaf] findITerm A]] \
+    [expr {[dict get $latest [dict get $leaf_gate $leaf]] - 5.0}]]
+}
+set added [grow $items 8]
+set spread {}
+dict for {leaf pins} $leaves {
+  dict lappend spread [dict get $leaf_gate $leaf] [mean_arrival $pins]
+}
+dict for {gate arrivals} $spread {
+  puts [format "port leaves behind %s: %d, %.1f to %.1f ps at SS" $gate [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "port leaves: [dict size $leaves] behind [dict size $spread] gates, [tcl::mathop::+ 0 {*}[dict values $added]] buffers"
+
 set branches {}
 foreach instance [$block getInsts] {
   if {![is_register $instance]} {
@@ -270,9 +341,7 @@ foreach instance [$block getInsts] {
     continue
   }
   set branch [$gate getName]
-  if {![dict exists $branches $branch] || [llength [dict get $branches $branch]] < 24} {
-    dict lappend branches $branch [get_pins [$instance getName]/CLK]
-  }
+  dict lappend branches $branch [get_pins [$instance getName]/CLK]
 }
 if {![dict size $branches]} {
   error "no register behind a clock gate"
@@ -390,12 +459,12 @@ set root_buffers [dict get [grow [list $root] 16] root]
 puts "registers' tree: [format %.1f $tree_alone] ps at SS alone, [format %.1f [register_mean]] ps with\
   $root_buffers buffers ahead of its root, [format %.1f $needed] ps needed by the partitions"
 
-# then each partition's chain grows at its head until its registers are within 10 ps of the top's
+# then each partition's chain grows at its head until its registers are within half a buffer of the top's
 proc chain_registers {iterm delay} {
   return [expr {[pin_arrival $iterm] + $delay}]
 }
 
-set goal [expr {[register_mean] - 10.0}]
+set goal [register_mean]
 set items {}
 dict for {name chain} $chains {
   set ::heads($name) [dict get $chain head]
@@ -403,7 +472,7 @@ dict for {name chain} $chains {
   lappend items [list $name [list chain_registers [dict get $chain pin] [dict get $chain delay]] \
     [list add_head $name $port_net] $goal]
 }
-set added [grow $items 30]
+set added [grow $items 30 1]
 dict for {name chain} $chains {
   dict set chains $name count [expr {[dict get $chain count] + [dict get $added $name]}]
 }
@@ -511,6 +580,54 @@ dict for {name cluster} $free_clusters {
   puts [format "free registers: %d at (%.1f, %.1f) from %s by %d buffers, %.1f ps at SS against %.1f ps" $count $x $y \
     $tap [expr {[dict get $added $name] + 1}] [mean_arrival $pins] [register_mean]]
 }
+
+# chains trimmed
+# the free registers' buffers stack beside the chains' heads at the clock port, and legalizing them pushed the heads
+# apart: the groups' chains, grown to within half a buffer of the top's mean, came out 20 to 30 ps past it (run
+# route-fritzlar_rdx-east). a chain still more than half a buffer late loses its head buffer, one a round.
+proc trim_head {key} {
+  if {$::head_count($key) == 0} {
+    return 0
+  }
+  set head $::heads($key)
+  set input [[$head findITerm A] getNet]
+  set output [[$head findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "$key: head buffer [$head getName] drives [llength $loads] pins, not one"
+  }
+  set next [[lindex $loads 0] getInst]
+  [lindex $loads 0] disconnect
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+  [lindex $loads 0] connect $input
+  set ::heads($key) $next
+  incr ::head_count($key) -1
+  return 1
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set goal [register_mean]
+  set trimmed 0
+  dict for {name chain} $chains {
+    set value [chain_registers [dict get $chain pin] [dict get $chain delay]]
+    if {$value > $goal + 12.0 && [trim_head $name]} {
+      dict set chains $name count [expr {[dict get $chain count] - 1}]
+      incr trimmed
+    }
+  }
+  if {!$trimmed} {
+    break
+  }
+}
+puts "chains trimmed in $round rounds"
 
 global_connect
 detailed_placement

@@ -20,6 +20,9 @@ ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 PDN := flow/pdn_top.tcl
 
+# east port registers beside their pins
+FLOORPLAN_HOOK := flow/top_regions.py
+
 # the tree balances the top's registers against the partitions' insertion delay
 CTS_SCRIPT := flow/cts_top.tcl
 
