@@ -23,6 +23,7 @@ LINK_ROWS = 10
 QUEUE_ROWS = 48
 BUFFER_WEST = 100.0
 BUFFER_EAST = 394.0
+BUFFER_WEST_LAYERED = 24.0
 QUEUE_INSET = 1.2
 PORT_WEST = 1.6
 PORT_STRIP = 12.0
@@ -167,7 +168,7 @@ def slices_by(block, pattern, key):
     return slices
 
 
-def place_queues(block, rows, middle, link_places, to_dbu):
+def place_queues(block, rows, middle, link_places, to_dbu, fill=True):
     slices = slices_by(block, QUEUE_NAME, lambda match, _: (int(match.group(1)), int(match.group(3))))
     if not slices or {len(members) for members in slices.values()} != {4}:
         sys.exit("floorplan: word queue slices are not 4 registers each")
@@ -203,13 +204,14 @@ def place_queues(block, rows, middle, link_places, to_dbu):
             x = west + column * pitch
             for position, instance in enumerate(members):
                 rows.place(instance, tile_rows[position // 2], x + (position % 2) * instance.getMaster().getWidth())
-            beside += rows.fill(own[key], tile_rows, x + 2 * members[0].getMaster().getWidth(), x + pitch)
+            if fill:
+                beside += rows.fill(own[key], tile_rows, x + 2 * members[0].getMaster().getWidth(), x + pitch)
         count += len(group)
     print(f"word queues: {count} slices in the {len(middle)} rows under the link registers, {beside} of their "
           f"own dispatch and read cells beside them")
 
 
-def place_buffer(block, rows, south, to_dbu):
+def place_buffer(block, rows, south, to_dbu, fill=True, west_edge=BUFFER_WEST):
     slices = slices_by(block, BUFFER_NAME, lambda _, instance: instance.findITerm("D").getNet().getName())
     if not slices or {len(members) for members in slices.values()} != {8}:
         sys.exit("floorplan: west buffer slices are not 8 registers each")
@@ -241,7 +243,7 @@ def place_buffer(block, rows, south, to_dbu):
 
     tiles = len(south) // 4
     columns = -(-len(ordered) // tiles)
-    west = to_dbu(BUFFER_WEST)
+    west = to_dbu(west_edge)
     pitch = (to_dbu(BUFFER_EAST) - west) // columns
     beside = 0
     for index, members in enumerate(ordered):
@@ -251,9 +253,10 @@ def place_buffer(block, rows, south, to_dbu):
         x = west + column * pitch
         for position, instance in enumerate(members):
             rows.place(instance, tile_rows[position // 2], x + (position % 2) * instance.getMaster().getWidth())
-        beside += rows.fill(registers[index] + own[index], tile_rows, x + 2 * members[0].getMaster().getWidth(),
-                            x + pitch)
-    print(f"west buffer: {len(ordered)} slices in {columns} columns of {tiles}, x {BUFFER_WEST} to {BUFFER_EAST} um, "
+        if fill:
+            beside += rows.fill(registers[index] + own[index], tile_rows, x + 2 * members[0].getMaster().getWidth(),
+                                x + pitch)
+    print(f"west buffer: {len(ordered)} slices in {columns} columns of {tiles}, x {west_edge} to {BUFFER_EAST} um, "
           f"{beside} of their own radix, distribution and read cells beside them")
 
 
@@ -287,6 +290,80 @@ def place_port(block, rows, to_dbu):
     print(f"west port: {count} registers beside their pins")
 
 
+# west_ready and west_credit come from registers of their own, each in the row beside its pin at the west edge: placed
+# freely, the credit register sat 233 um east of its pin (run route-rdx_splitter-pass)
+def place_west_outputs(block, rows, to_dbu):
+    placed = []
+    for instance in block.getInsts():
+        if not scan.SCAN.match(instance.getMaster().getName()):
+            continue
+        term = pin_of(instance)
+        if term is None or term.getName() not in ("west_ready", "west_credit"):
+            continue
+        box = term.getBPins()[0].getBBox()
+        y = (box.yMin() + box.yMax()) // 2
+        row = min(rows.rows, key=lambda candidate: abs(candidate.getOrigin()[1] + candidate.getSite().getHeight() // 2 - y))
+        rows.place(instance, row, to_dbu(PORT_WEST))
+        placed.append(term.getName())
+    if sorted(placed) != ["west_credit", "west_ready"]:
+        sys.exit(f"floorplan: west_ready and west_credit need a register each beside their pins, found {placed}")
+    print("west port: west_ready and west_credit registers beside their pins")
+
+
+# each group's distribution copy under its group, its registers spread evenly over the middle rows of the group's
+# width in the order of their bits, so that the dispatch and the word queue gather around them
+COPY_NAME = re.compile(r"g_group\\?\[(\d)\\?\]\.(u_distribution\.|distribution_)")
+
+
+def place_copies(block, rows, middle, to_dbu):  # middle: the rows to take
+    copies = collections.defaultdict(list)
+    for instance in block.getInsts():
+        match = COPY_NAME.match(instance.getName())
+        if match and instance.getMaster().isSequential():
+            copies[int(match.group(1))].append(instance)
+    if sorted(copies) != [0, 1, 2, 3]:
+        sys.exit(f"floorplan: distribution copies found for groups {sorted(copies)}, not 0 to 3")
+    for index, members in sorted(copies.items()):
+        members.sort(key=lambda instance: geometry.natural_key(instance.getName()))
+        inset = PORT_STRIP if index == 0 else QUEUE_INSET
+        west = to_dbu(geometry.group_origin(index)[0] - geometry.SPLITTER_X + inset)
+        width = to_dbu(geometry.GROUP_WIDTH - inset - QUEUE_INSET)
+        columns = -(-len(members) // len(middle))
+        pitch = width // columns
+        for rank, instance in enumerate(members):
+            column, row = divmod(rank, len(middle))
+            rows.place(instance, middle[row], west + column * pitch)
+    print(f"distribution copies: {', '.join(str(len(copies[index])) for index in range(4))} registers under their "
+          f"groups in {len(middle)} rows")
+
+
+# the band's shared control registers, anchored in the middle of the band: placed freely they gathered at its east
+# end beyond group 3 (x = 400 to 420 um), the radix registers' gated clock took a leaf across 175 um to reach them
+# (272 ps), and the path from radix_coarse to the head selects missed by 195.4 ps at global route (run
+# route-rdx_splitter-copies). in the middle, the room loop reaches every group's queue in at most half the band's
+# width each way. each group's queue pointers and link credits stay free: anchored under the group's link credit
+# pin they stood 120 um west of their queue, and the tail pointer's select took 242 ps to reach it (-119.5 ps in
+# the same run).
+CENTRAL_CONTROL = re.compile(r"(radix_(coarse|kind|lane_valid|valid)|u_west_buffer\.(empty|head|tail|g_head_slice)|"
+                             r"u_west_port\.credits_pending)[\\\[_.]")
+CONTROL_X = 200.0
+
+
+def place_control(block, rows, middle, to_dbu):
+    central = [instance for instance in block.getInsts()
+               if instance.getMaster().isSequential() and CENTRAL_CONTROL.match(instance.getName())]
+    if not central:
+        sys.exit("floorplan: no shared control registers found")
+    central.sort(key=lambda instance: geometry.natural_key(instance.getName()))
+    width = central[0].getMaster().getWidth()
+    columns = -(-len(central) // len(middle))
+    west = to_dbu(CONTROL_X) - columns * width // 2
+    for rank, instance in enumerate(central):
+        column, row = divmod(rank, len(middle))
+        rows.place(instance, middle[row], west + column * width)
+    print(f"control: {len(central)} shared registers at x = {CONTROL_X} um")
+
+
 # SPLITTER_ANCHORS names what stands anchored besides the link registers: "slices" adds the queues and the buffer,
 # "port" the west port registers. with the slices, global routing overflowed by 36,502 against 1,138 for the freely
 # placed band, and the west port anchored raised the busiest cut at global placement from 1,410 to 1,592 nets
@@ -298,8 +375,17 @@ def apply(block, to_dbu):
     middle = rows.rows[-LINK_ROWS - QUEUE_ROWS:-LINK_ROWS]
     south = rows.rows[:-LINK_ROWS - QUEUE_ROWS]
     link_places = place_links(block, rows, north)
+    place_west_outputs(block, rows, to_dbu)
     if "slices" in anchors:
         place_queues(block, rows, middle, link_places, to_dbu)
         place_buffer(block, rows, south, to_dbu)
+    if "control" in anchors:
+        place_control(block, rows, middle, to_dbu)
+    if "queues" in anchors:
+        place_queues(block, rows, middle, link_places, to_dbu, fill=False)
+    if "buffer" in anchors:
+        place_buffer(block, rows, south, to_dbu, fill=False, west_edge=BUFFER_WEST_LAYERED)
+    if "copies" in anchors:
+        place_copies(block, rows, south if "buffer" in anchors else middle, to_dbu)
     if "port" in anchors:
         place_port(block, rows, to_dbu)

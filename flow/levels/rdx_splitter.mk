@@ -22,5 +22,9 @@ GLOBAL_PLACE_ARGS := -routability_driven
 # buffer and the queues at every step, which took 9,350 hold buffers after the tree
 SCAN_ORDER := clock
 
-# registers anchored besides the link registers (flow/splitter_regions.py): none
+# registers anchored besides the link registers and the west port's output registers (flow/splitter_regions.py):
+# none. tried on the band with the distribution copies and not kept (run route-rdx_splitter-copies): the queues and
+# copies under their groups ("queues copies"), the copies alone ("copies"), the queues with the west buffer in the
+# south rows ("queues buffer", "queues buffer copies"), and the shared control in the middle ("control"); each left
+# more congestion or a worse tree-stage slack than the freely placed band
 SPLITTER_ANCHORS :=
