@@ -143,26 +143,26 @@ The splitter's worst setup class ran from its one distribution register through 
      - The head path from the west buffer already missed setup (-178.7 ps over 251 endpoints in run route-rdx_splitter-pins), mostly in the fanout of the head selects to every bit of the entry, and the change widens the entry, gives each head bit four loads along the band and puts the rank logic in series on the pass-through path.
      - serious
      - The head mux takes one-hot selects from registers of their own, one set of 9 for each 64 bits of the entry (90 flip-flops), loaded from the next head pointer and empty flag, so the ports do not change.
-     - ``tests/splitter_trace``; placement and global route of the new RTL
-     - fixed in the RTL; timing open until placement
+     - ``tests/splitter_trace``; placement and global route of the new RTL (run route-rdx_splitter-copies)
+     - fixed in the RTL; at global route the worst path ends at the head selects' own inputs (-195.4 ps from ``radix_coarse``, launched 380 ps late by the radix registers' clock leaf), open
    * - D4
      - Nothing holds each distribution register under its group, and the placer may draw all four together as it drew the queues, so the head words run back west again.
      - moderate
      - Each copy is found by its instance name (``g_group[k].u_distribution``) and may be anchored under its group at the floorplan, if a placement of the new RTL needs it.
-     - placement of the new RTL with each copy's median x and the cut counts
-     - open
+     - placement of the new RTL with each copy's median x and the cut counts (run route-rdx_splitter-copies)
+     - measured: each copy lies with its own queue (medians x = 195, 283, 331 and 355 um against 197, 283, 345 and 368), not drawn together, but groups 0 and 1 lie 100 to 190 um east of their link registers; anchoring the copies raised the placer's overflow estimate from about 280 to 1,315; open with the band's congestion
    * - D5
      - The room loop (radix fields, room, ``beat_leaves``, write bits) already missed setup, now ends in four registers along the band, and the registered head selects add 90 loads to the next-state logic of ``beat_leaves``.
      - moderate
      - None in the RTL. The loop is read in the placement of the new RTL.
-     - placement of the new RTL
-     - open
+     - placement and global route of the new RTL (run route-rdx_splitter-copies)
+     - the shared control gathered at the band's east end (x = 400 to 420 um); anchored in the middle it gave a worse tree-stage slack (-103.5 ps against -35.0 ps) and was not kept; open
    * - D6
      - Placed freely, the new ``west_credit`` register is drawn toward the credit counter, as the credit pulse register was, about 230 um east of its pin in run route-rdx_splitter-pass.
      - moderate
      - The floorplan places the ``west_ready`` and ``west_credit`` registers beside their pins.
      - floorplan of the new netlist; sign-off output slack and port skew
-     - placed at the floorplan; timing open
+     - placed at the floorplan; on the tree both registers are clocked 0.8 ps before the mean at SS and 10.5 ps after it at FF (run route-rdx_splitter-copies); sign-off not run
    * - D7
      - The change adds about 1,800 cells to a splitter already above the locked 40,000 (44,036 against 42,240 in run route-rdx_splitter-gate).
      - minor

@@ -372,6 +372,8 @@ level             outline (um)         utilization   origin in the die (um)
 
 The splitter band is 40.128 um tall, because its synthesized cells need more than the 32 um that its tracks ask for. It was 36.864 um until the distribution register was placed under each group, which added about 1,950 flip-flops, and at that height the band would start at 54.6%, outside the floorplan check's 50% +- 3. At 50% the synthesized area of 7,019.0 um2 with 13,660 flip-flops needs 40.128 um, and a floorplan of that netlist starts at 50.2% (run synth-rdx_splitter-copies). The groups and the merge band therefore lie 3.264 um further north, and the die is 439.104 x 282.048 um (123,848 um2). The channels are 11.904 um and the merge band 11.52 um, and a column east of ``u_group3`` holds the east register. The die is 1.56 times as wide as tall. Global routing at placement overflows in the north channel and the merge band, where the four line buses converge, and this is open.
 
+The splitter's registers are placed freely, apart from the link registers under their pins and the ``west_ready`` and ``west_credit`` registers beside theirs. The west buffer then takes the west half of the band by its area: the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the busiest cut carries 1,395 signal nets at placement. The band's global route gives M4 and M6, which carry the crossing, their full capacity and takes a quarter of M2 and a fifth of M3 for pin access, and with 30 rounds of rerouting it leaves no overflow. Anchoring the queues, the distribution registers, the west buffer or the shared control was worse at placement or at the tree stage (run route-rdx_splitter-copies).
+
 In the group the banks stand at y = 110.232 um and x = 1.08, 31.86, 48.58 and 79.352 um, in orientations R180, MX, R180 and MX, which leaves bank channels of 14.06 um. A strip of rows 6.48 um tall above the banks holds the egress register and gives the line bus the M2 and M4 tracks that the banks block. The FIFO macros stand in R180 and MX pairs under the bank channels at y = 8.6 um.
 
 ================  =====  ==================================================================================

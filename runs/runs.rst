@@ -277,3 +277,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
      - 7,019.0
+   * - route-rdx_splitter-copies
+     - 1b0ac95
+     - rdx_splitter
+     - global route (five anchorings and the layer cuts judged); detailed route started
+     - -195.4 at global route; +11.1 at placement
+     - 
+     - 
+     - 0 after repair (800 with the earlier cuts)
+     - 
+     - 
+   * - route-fritzlar_rdx-east
+     - cb5ff42
+     - fritzlar_rdx (splitter views from its tree stage)
+     - detailed route, before ECO
+     - -157.8 routed; -19.8 at the tree stage
+     - 
+     - -37.7
+     - 0
+     - 0
+     - 

@@ -4,9 +4,9 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
+The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change has reached the start of its detailed route and the top has not been rebuilt on it (runs route-rdx_splitter-copies, route-fritzlar_rdx-east). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
 
-RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables).
+RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
 | egress latency, every group | at most 6 cycles (4 specified) | 4 | function-top (tests/latency), again after the merge chain |
 | `FINE_PARTITIONS` | 32 to 128, group nearest 22,000 cells | 64 | first-synthesis |
-| cells at synthesis | group 22,000, splitter 20,000, top 11,000 (planned) | 22,646, 42,240, 14,267 | signoff-rdx_group-fourth, route-rdx_splitter-gate, place-fritzlar_rdx-chain |
-| starting utilization | group 52%, splitter 50% | 52.9%, 50.1% | place-rdx_group, route-rdx_splitter |
+| cells at synthesis | group 22,000, splitter 20,000, top 11,000 (planned) | 22,646, 44,036, 14,267 | signoff-rdx_group-fourth, synth-rdx_splitter-copies, place-fritzlar_rdx-chain |
+| starting utilization | group 52%, splitter 50% | 52.9%, 50.2% | place-rdx_group, synth-rdx_splitter-copies |
 | channels between partitions | at most 12 um | 11.904 um | route-fritzlar_rdx-pass (tests/floorplan on the final database) |
-| top outline | about 1.6 to 1 | 439.104 x 278.784 um, 1.58 to 1 | route-fritzlar_rdx-pass (tests/floorplan on the final database) |
+| top outline | about 1.6 to 1 | 439.104 x 282.048 um (123,848 um2 against the 124,500 um2 goal), 1.56 to 1; 278.784 um tall before the splitter's band grew | route-fritzlar_rdx-east (floorplan); route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | SLVT share | at most 25% of cells | 0% in the final splitter; 0% in the placed group | tests/floorplan, route-rdx_splitter-pass and a63376b |
 | port skew | 50 ps | group 47.8 ps at FF (the flow's port-clock report: egress_data[483]_reg at 251.5 ps against a 203.7 ps mean); splitter 46.7 ps at SS; top 73.2 ps at SS (east_data[160]_reg) | make-signoff |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6, splitter on M2 to M6; top signals on M2 to M7, power on M7 to M9 | signoff-rdx_group-fourth, route-rdx_splitter-pass, route-fritzlar_rdx-pass |
@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. Its first run to the end took 2.5 hours on 8 threads with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread. The splitter's route stage goes on to the detailed route with up to 1,000 of overflow and down to -200 ps of setup at global route, so that the first full pass gives its layout and sign-off figures; the group's stops at any overflow or below -50 ps. For the first full pass the splitter's detailed route ends after 12 iterations and its ECO rounds are held (`::detailed_route_end_iter`, `::eco_held`), so that its layout and sign-off figures exist within one working session; what that leaves stands in sign-off and in signoff/pending. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does.
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Its route stage goes on to the detailed route down to -200 ps of setup at global route, where the group's stops below -50 ps: the band's radix registers' clock leaf launches the coarse index 380 ps late (-195.4 ps), and the detailed route and the ECO rounds are let settle routing, DRC, LVS, hold and slew on the routed database while that miss stays open. The detailed route runs to convergence and the ECO rounds run at every level. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does.
 
 ## Contents
 
@@ -74,10 +74,10 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter's band at its 50% starting utilization (427.008 x 36.864 um): the placer sets all four word queues at the band's east end, so the head words of groups 0 to 2 run back west to their link registers across the distribution bus (1,397 nets across x = 275 um at placement). Global route leaves 527 of overflow after repair (run route-rdx_splitter-pass). Queues anchored under their groups or in column blocks, and balanced buffer trees on the nets over 24 loads, were worse. M6 pin pairs at 10.8 um took the overflow to 323 and the detailed route to 12 violations after 21 iterations, but raised the IR drop to 0.71%, the port skew to 97.4 ps and one clock-tree path to 725.2 ps, above the view's fastest clock-to-output, so the top's tree read the view as an ideal clock and missed by 620.3 ps; not kept (run route-rdx_splitter-pins).
-- The splitter misses setup by 224.4 ps, mostly on its dispatch slot selects (2,701 of the misses): about 580 ps of lane match and rank count from the distribution register, then chains of BUFx2 fanout buffers of 24 loads (MAX_FANOUT 24) into the queue entries; the selects registered per group would take the first part. The distribution register (251) and the link registers (275) miss too. Hold misses by 41.4 ps at FF with the ECO rounds held, and 881 pins are over the slew limit at SS (runs route-rdx_splitter-pass, route-rdx_splitter-pins).
-- The top, on the splitter's final views, misses setup by 103.0 ps on west_valid into the splitter: the west inputs are budgeted from a merge register whose clock arrives 64.8 ps after the top's mean, while the splitter's registers sit at the mean. It misses output setup by 31.6 ps at east_data[57], its port skew is 73.2 ps at the east registers (98 of 536 over), and flat timing reads 33 ps less hold at the merge entries from u_group0 than the top's own run (run make-signoff).
+- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route: the band, placed freely at 50% (427.008 x 40.128 um), routes globally without overflow, but its detailed route had 7,921 violations after 4 iterations when the session's run stopped (run route-rdx_splitter-copies). The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage.
+- At the splitter's global route setup misses by 195.4 ps from `radix_coarse` to the west buffer's head selects: one leaf of the radix registers' gated clock spans 175 um (272 ps) to reach the coarse index registers at the east end. On its tree, link3_valid_reg is clocked 53.6 ps after the register mean at SS (57.5 ps at FF), over the 50 ps port skew limit, and the west port data registers up to 38 ps after it at FF, which costs the west inputs three hold buffers (run route-rdx_splitter-copies). The sign-off figures of signoff/pending for the splitter are those of the netlist before the change (run make-signoff).
+- The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
-- `rdx_splitter` synthesizes to 42,240 cells against the 40,000 planned in its locked limits (41,348 before the entry-gate change; sign-off's size check allows 1.5 times that; run route-rdx_splitter-gate).
+- `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles, and keys of one or two fine partitions to 664 and 608 (run function-partitions). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reaches 1,429 and 1,334 in the cycle model `model/rdx_cycle.py`; it is not built.
-- Two splitter mutants survive, both invisible at the engine's ports (runs function-sweep, route-rdx_splitter-gate): bit 0 of slot_valid on a link word is 1 in every tuple word and is never read by a group, so a mutant there changes only marker words from 00 to 01. The interface's link table still asks for 00 on markers while a group reads only bit 1; only a check on the link words would catch such a mutant.
+- One splitter control mutant survives (data mutants 30 of 30, control 19 of 20, run function-links): the link registers' clock enable in reset stuck off, which leaves kind and slot_valid uncleared while valid is low, where the interface gives them no meaning. The bench's check of the four link words kills the other.
