@@ -46,4 +46,33 @@ Routing of the third tree: global route without overflow, -83.6 ps after its rep
 with 0 violations. Before the ECO rounds the routed database reads -157.8 ps at SS, from
 ``u_merge.g_queue[1].u_queue.arbitration_valid_reg`` to ``east_data[36]_reg``: the merge chain's AO21x1 cells drive
 30.5 and 27.4 fF with 393 and 354 ps of slew, which the ECO's slew repair takes up. Hold -37.7 ps at SS and -28.6
-ps at FF, before the ECO's hold repair. The ECO rounds and sign-off were not run on this trial.
+ps at FF, before the ECO's hold repair.
+
+ECO rounds (``make eco``, 6 threads), the ECO's own timing on the extraction of each pass (flow/eco.tcl), both
+corners in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, pass
+     - setup at SS (ps)
+     - hold (ps)
+     - pins over slew or capacitance
+     - router violations
+   * - first, after routing
+     - -90.2
+     - -10.1
+     - 54
+     - 
+   * - first, second pass after routing
+     - -65.5
+     - +2.7
+     - 19
+     - 0
+   * - second, first pass after routing
+     - -39.8
+     - -1.2
+     - 3
+     - 0
+
+The second round's last pass, the final stage and sign-off were not run on this trial.

@@ -134,3 +134,14 @@ west_ready and west_credit -0.8 / +10.5 ps. The tree stage delays early port lea
 The tree stage's worst setup path (-35.0 ps) is the input ``west_data[467]`` into its port register through three
 HB4xp67 hold buffers (411 ps at SS): the register is clocked up to 38 ps after the mean at FF, where the input's
 minimum delay counts from the mean.
+
+Detailed route
+--------------
+
+The route stage of the free band, to convergence (no iteration cap), in a build folder of its own from the same
+tree database (byte for byte that of the build folder, rebuilt there with the committed flow at THREADS=8). The
+router's count after each iteration: 55,428, 23,983, 23,407, 7,921, 5,031, 4,184, 3,620, 3,268, 2,919, 2,612, 2,277,
+1,841 and 1,319 after the 13th. The first iterations took about 11 minutes each on 8 threads and the later ones 4 to
+8. After the 6th, the 3,620 violations were mostly end-of-line keep-outs (636 on M2, 517 on M4, 260 on M3) and
+shorts (498 on M2, 309 on M4, 178 on M3). The run was stopped there, with the session; the ECO rounds, the final
+stage and sign-off were not run.

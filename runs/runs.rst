@@ -280,20 +280,20 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
    * - route-rdx_splitter-copies
      - 1b0ac95
      - rdx_splitter
-     - global route (five anchorings and the layer cuts judged); detailed route started
+     - detailed route, 13 iterations, not finished (five anchorings and the layer cuts judged before)
      - -195.4 at global route; +11.1 at placement
      - 
      - 
      - 0 after repair (800 with the earlier cuts)
-     - 
+     - 1,319
      - 
    * - route-fritzlar_rdx-east
      - cb5ff42
      - fritzlar_rdx (splitter views from its tree stage)
-     - detailed route, before ECO
-     - -157.8 routed; -19.8 at the tree stage
+     - second ECO round, first pass
+     - -39.8 (ECO's timing); -157.8 routed before ECO; -19.8 at the tree stage
      - 
-     - -37.7
+     - -1.2 (ECO's timing); -37.7 before ECO
      - 0
      - 0
      - 
