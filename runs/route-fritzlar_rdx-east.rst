@@ -74,5 +74,10 @@ corners in one session:
      - -1.2
      - 3
      - 0
+   * - second, second pass after routing
+     - -39.2
+     - +3.4
+     - 0
+     - 0
 
-The second round's last pass, the final stage and sign-off were not run on this trial.
+The final stage, its corner reports and sign-off were not run on this trial.

@@ -290,10 +290,10 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
    * - route-fritzlar_rdx-east
      - cb5ff42
      - fritzlar_rdx (splitter views from its tree stage)
-     - second ECO round, first pass
-     - -39.8 (ECO's timing); -157.8 routed before ECO; -19.8 at the tree stage
+     - ECO, both rounds
+     - -39.2 (ECO's timing); -157.8 routed before ECO; -19.8 at the tree stage
      - 
-     - -1.2 (ECO's timing); -37.7 before ECO
+     - +3.4 (ECO's timing); -37.7 before ECO
      - 0
      - 0
      - 

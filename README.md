@@ -76,7 +76,7 @@ The incremental global routes after each repair may leave congestion at the spli
 
 - The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route: the band, placed freely at 50% (427.008 x 40.128 um), routes globally without overflow, but its detailed route had 1,319 violations after 13 iterations (55,428 after the first) when the session's run stopped (run route-rdx_splitter-copies). The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage.
 - At the splitter's global route setup misses by 195.4 ps from `radix_coarse` to the west buffer's head selects: one leaf of the radix registers' gated clock spans 175 um (272 ps) to reach the coarse index registers at the east end. On its tree, link3_valid_reg is clocked 53.6 ps after the register mean at SS (57.5 ps at FF), over the 50 ps port skew limit, and the west port data registers up to 38 ps after it at FF, which costs the west inputs three hold buffers (run route-rdx_splitter-copies). The sign-off figures of signoff/pending for the splitter are those of the netlist before the change (run make-signoff).
-- The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds and by 39.8 ps, with hold at -1.2 ps, after one round and the second's repairs, by the ECO's own timing (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
+- The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds and by 39.2 ps after both ECO rounds (hold +3.4 ps, no slew pin, no router violation), by the ECO's own timing (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
 - A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles, and keys of one or two fine partitions to 664 and 608 (run function-partitions). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reaches 1,429 and 1,334 in the cycle model `model/rdx_cycle.py`; it is not built.
