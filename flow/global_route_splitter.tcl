@@ -32,9 +32,93 @@ if {[info commands ::grt_global_route] eq ""} {
   }
 }
 
-# setup at global route misses by 195.4 ps on the freely placed band, from radix_coarse to the west buffer's head
-# selects: the radix registers' gated clock reaches the coarse index registers at the band's east end through one
-# leaf 175 um long (272 ps), so the launch is 380 ps late (run route-rdx_splitter-copies). the detailed route and
-# the ECO rounds run, so that routing, DRC, LVS, hold, slew and capacitance are settled on the routed database; the
-# setup miss stays open with its cause.
-set ::detailed_route_setup_floor -200
+# clock leaves
+# the tree builder left leaves across much of the band where a gated clock's registers lie scattered (up to 304 um
+# between a leaf's registers), and its outlying registers arrive late by the leaf's wire: radix_coarse launched
+# 380 ps late to the west buffer's head selects (-195.4 ps at global route) and link3_valid_reg was 53.6 ps after
+# the register mean. a register more than 60 um from its leaf buffer moves to the leaf of the same clock whose
+# buffer is nearest, if that is at most half as far and the leaf has fewer than 20 registers (-74.7 ps at global
+# route with 106 registers moved; with 30 um, 456 registers moved and -276.2 ps, run route-rdx_splitter-leaves).
+proc move_far_registers {limit_um capacity} {
+  set block [ord::get_db_block]
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+
+  # leaves by the clock net at the root of their branch
+  set leaves {}
+  set counts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set root $net
+    set buffer $driver
+    while {[string match clkbuf_* [$buffer getName]]} {
+      set root [[$buffer findITerm A] getNet]
+      set upstream [$root getFirstOutput]
+      if {$upstream eq "NULL"} {
+        break
+      }
+      set buffer [$upstream getInst]
+    }
+    set box [$driver getBBox]
+    dict lappend leaves [$root getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    dict set counts [$net getName] $count
+  }
+
+  set moved 0
+  dict for {root members} $leaves {
+    foreach member $members {
+      lassign $member net x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set own [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$own <= $limit} {
+          continue
+        }
+        set nearest ""
+        set nearest_distance $own
+        foreach other $members {
+          lassign $other other_net other_x other_y
+          if {$other_net eq $net || [dict get $counts [$other_net getName]] >= $capacity} {
+            continue
+          }
+          set distance [expr {abs($register_x - $other_x) + abs($register_y - $other_y)}]
+          if {$distance < $nearest_distance} {
+            set nearest $other_net
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq "" || $nearest_distance > $own / 2} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        dict incr counts [$nearest getName]
+        dict incr counts [$net getName] -1
+        incr moved
+      }
+    }
+  }
+  puts "clock leaves: $moved registers moved to a nearer leaf of their clock"
+}
+move_far_registers 60 20
+estimate_parasitics -placement
+
+# setup at global route still misses by 74.7 ps, from radix_coarse to the west buffer's head selects: the coarse
+# index registers lie at the band's east end, and their leaf takes 199 ps (run route-rdx_splitter-leaves). the
+# detailed route and the ECO rounds run, so that routing, DRC, LVS, hold, slew and capacitance are settled on the
+# routed database; the setup miss stays open with its cause.
+set ::detailed_route_setup_floor -100
