@@ -114,8 +114,12 @@ proc move_far_registers {limit_um capacity} {
   }
   puts "clock leaves: $moved registers moved to a nearer leaf of their clock"
 }
-move_far_registers 60 20
-estimate_parasitics -placement
+
+# the ECO rounds source this file too, on the routed tree
+if {![info exists ::env(ECO_SOURCE)]} {
+  move_far_registers 60 20
+  estimate_parasitics -placement
+}
 
 # setup at global route still misses by 74.7 ps, from radix_coarse to the west buffer's head selects: the coarse
 # index registers lie at the band's east end, and their leaf takes 199 ps (run route-rdx_splitter-leaves). the
