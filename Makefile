@@ -168,11 +168,11 @@ ci:
 signoff:
 	$(PYTHON) tests/full.py
 
-# small layout pictures of the levels for runs/ and the README, from the final database where a level has one
+# small layout pictures of the levels for runs/ and the README, from each level's final GDS (the band in stacked
+# segments, the top with its partitions' layouts)
 pictures:
 	for level in $(LEVELS); do \
-	  database=build/$$level/6_final.odb; [ -f $$database ] || database=build/$$level/3_place.odb; \
-	  $(OPENROAD) -python -exit flow/picture.py $$database runs/$$level.png; \
+	  PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/layout_picture.py --width 400 build/$$level/6_final.gds runs/$$level.png || exit 1; \
 	done
 
 # clock tree, routing and the final layout. each stage reports setup at the slow corner and hold at the fast one,

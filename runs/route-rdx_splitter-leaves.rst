@@ -1,0 +1,98 @@
+route-rdx_splitter-leaves
+=========================
+
+The splitter with the distribution copies, freely placed (run route-rdx_splitter-copies), given a repair of its
+clock leaves at the start of the route stage (``move_far_registers`` in flow/global_route_splitter.tcl, commits
+1e23c79 and a91cbeb). Trials were run on a copy of the committed ``4_cts.odb`` with the route stage's script up to
+its setup gate (4 to 6 threads); the route stage itself ran with ``make route LEVEL=rdx_splitter THREADS=8``.
+
+Cause
+-----
+
+The route stage's global route missed setup by 195.4 ps, from ``radix_coarse[2]_reg`` to the west buffer's head
+selects. The launch came 380 ps late, 272 ps of it on one leaf::
+
+    16   50.2   72.1  272.4  864.1 ^ clkbuf_leaf_21_u_hash_stage.radix_clock/Y (BUFx12_ASAP7_75t_L)
+                100.0   22.2  886.2 ^ radix_coarse[2]_reg/CLK (SDFHx4_ASAP7_75t_L)
+
+A scratch listing of the tree's leaves (sinks, span of their x, driver place) showed 236 leaves whose registers
+span more than 50 um, up to 304 um (``clknet_leaf_33_clk_regs``, 14 registers from x = 38.0 to 342.2 um). The tree
+builder's clusters are kept to 30 um, but where a gated clock's registers lie scattered along the band it leaves a
+few outlying registers on a leaf whose others sit elsewhere. Leaf 21 of the radix registers' gated clock held the
+coarse index and kind registers at x = 363 to 409 um with ``radix_data[479]_reg`` at 235.6 um and
+``radix_fine[12]_reg`` at 326.7 um; leaf 20 held six radix data registers between 141.6 and 258.3 um and
+``radix_lane_valid[3]_reg`` at 409.2 um.
+
+Fix
+---
+
+Before the global route, a register more than a set distance from its leaf buffer moves to the leaf of the same
+branch (leaves under the same clock buffer net, up to the first cell that is not a tree buffer) whose buffer is
+nearest, if that buffer is at most half as far and its leaf has fewer than 20 registers. The ECO rounds source the
+same file on the routed tree and skip the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - registers moved
+     - setup before repair (ps)
+     - setup at global route (ps)
+     - overflow
+   * - none (run route-rdx_splitter-copies)
+     - 0
+     - -307.2
+     - -195.4
+     - 0
+   * - 30 um
+     - 456
+     - -273.0
+     - -276.2
+     - 0
+   * - 60 um (kept)
+     - 106
+     - -185.3
+     - -74.7
+     - 0
+
+With 30 um the moves loaded some leaves with registers from well outside their cluster, and the worst path became
+a word queue register of group 0 at x = 403 um to ``link0_data[170]_reg``, launched through a leaf of 319 ps. The
+route stage with the kept setting gave the same figures at 8 threads as the trial at 6: -74.7 ps and no overflow.
+The remaining worst path is the same one, now launched 199 ps down leaf 21, whose coarse index registers stay at
+the band's east end. The route stage's setup floor is raised from -200 to -100 ps for it.
+
+Port skew
+---------
+
+The repair costs port skew. Measured with both corners loaded on placement parasitics (scratch script with the
+flow's ``port_clock`` procedures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - register mean, SS (ps)
+     - worst port register, SS / FF (ps after the mean)
+     - west port data registers, SS (ps after the mean)
+   * - tree stage (``4_cts.odb``)
+     - 504.9
+     - link3_valid_reg +53.6 / +57.5
+     - up to +29.9
+   * - after the repair (``5_1_global_route.odb``)
+     - 506.4
+     - link3_valid_reg +75.4 / +78.6
+     - up to +61.4
+
+Moving link3_valid_reg to the nearest leaf of the ungated registers that arrives ahead of the mean, and delaying
+that leaf's port registers a buffer a round as the tree stage does for early leaves, took it to within 50.2 ps; the
+west port data registers had no leaf of their branch within 60 um that arrives ahead of the mean, and the worst
+port register was then link0_valid_reg at +62.6 ps. The ungated registers' leaves themselves arrive from 119.4 ps
+before to 58.2 ps after the mean. This repair was not kept: the skew is the tree builder's, and its fix belongs in
+the tree stage.
+
+Not run
+-------
+
+The repair was not judged at the tree stage's own repairs (the hold buffers of the tree stage were inserted before
+it). A trial with the same repair inside the tree stage, ahead of its port-leaf and hold repairs, gave port skew
+76.8 ps at SS and 79.5 ps at FF on link3_valid_reg, and was not routed.

@@ -52,11 +52,11 @@ and ends with one line `N passed, N failed`.
 
 `tests/splitter_trace/run.py` runs every bench test of the splitter twice, with the splitter RTL of a revision (6f6ab98, before the distribution register under each group, by default) and with the checkout's, and fails at the first cycle at which a splitter port differs. It runs outside CI; `--bad CYCLE` flips one port bit to show it fail.
 
-A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png`.
+A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png` from each level's final GDS with KLayout (`flow/layout_picture.py`), the splitter's band in four stacked segments.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. Its first run to the end took 2.5 hours on 8 threads with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Its route stage goes on to the detailed route down to -200 ps of setup at global route, where the group's stops below -50 ps: the band's radix registers' clock leaf launches the coarse index 380 ps late (-195.4 ps), and the detailed route and the ECO rounds are let settle routing, DRC, LVS, hold and slew on the routed database while that miss stays open. The detailed route runs to convergence and the ECO rounds run at every level. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does.
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). The splitter's route stage goes on to the detailed route down to -100 ps of setup at global route, where the group's stops below -50 ps, since the coarse index registers at the band's east end still launch 199 ps down their leaf; the detailed route and the ECO rounds settle routing, DRC, LVS, hold and slew on the routed database while that miss stays open. The detailed route runs to convergence and the ECO rounds run at every level. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does.
 
 ## Contents
 
