@@ -1,7 +1,7 @@
 Fritzlar-RDX design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+The plan was reviewed before design work against the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1

@@ -90,9 +90,16 @@ port register was then link0_valid_reg at +62.6 ps. The ungated registers' leave
 before to 58.2 ps after the mean. This repair was not kept: the skew is the tree builder's, and its fix belongs in
 the tree stage.
 
+A tree built with smaller clusters (``-sink_clustering_size 10 -sink_clustering_max_diameter 20
+-distance_between_buffers 60`` in place of 16 and 30 um, a scratch copy of flow/cts.tcl) had a register mean of
+442.7 ps at SS against 504.9 ps, and its port registers within 45.9 ps at SS and 35.9 ps at FF at the tree stage.
+Its global route, with the leaf repair (83 registers moved), missed setup by 153.9 ps on the same path: the coarse
+index registers still sit at the band's east end, here 161.4 ps down their leaf, and the capturing head select
+was clocked 30 ps ahead of the mean. It was not kept.
+
 Not run
 -------
 
-The repair was not judged at the tree stage's own repairs (the hold buffers of the tree stage were inserted before
-it). A trial with the same repair inside the tree stage, ahead of its port-leaf and hold repairs, gave port skew
-76.8 ps at SS and 79.5 ps at FF on link3_valid_reg, and was not routed.
+The leaf repair was not judged ahead of the tree stage's own repairs in a routed run. A trial with the same repair
+inside the tree stage, ahead of its port-leaf and hold repairs, gave port skew 76.8 ps at SS and 79.5 ps at FF on
+link3_valid_reg, and was not routed.
