@@ -97,6 +97,76 @@ Its global route, with the leaf repair (83 registers moved), missed setup by 153
 index registers still sit at the band's east end, here 161.4 ps down their leaf, and the capturing head select
 was clocked 30 ps ahead of the mean. It was not kept.
 
+Two more trials were judged at global route in scratch sessions of 6 threads and not kept:
+
+- Placement padding of one site on each side of every cell in the detailed placements of the placement, tree and
+  route stages, where only the global placement had it, to ease the router's pin access on M2: placement +4.8 ps at
+  54.3%, tree-stage port skew 64.5 ps at SS, and a global route with 273 of overflow and -153.2 ps.
+- Useful skew, moving the registers that launch the worst paths after the first global route one level up their
+  tree where their leaf took more than 100 ps: it picked three registers on ``clknet_leaf_33_clk_regs`` (two word
+  queue head pointers of group 0 and ``link2_valid_reg``), not the coarse index registers, and the following repair
+  stopped with EST-0104 on the incremental route's parasitics. It was not judged further.
+
+Detailed route
+--------------
+
+The route stage's detailed route (no iteration cap) after the repair, violations after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - violations
+     - 53,582
+     - 22,543
+     - 22,913
+     - 7,744
+     - 5,027
+     - 3,693
+     - 3,216
+     - 2,818
+     - 2,515
+     - 2,367
+     - 1,839
+     - 1,534
+     - 1,301
+     - 1,216
+     - 1,141
+     - 1,071
+     - 975
+     - 4,764
+
+After 14 iterations (1,216)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     48      0     43      0      6      0
+    EOL                  0     40      0     27      0     26      0      8      0      2
+    Metal Spacing        3     30      0     68      0     15      0      2      0      2
+    Short                0    150     14     59      2    109      3     21      1      7
+    eolKeepOut           0    144      0     97      0    202      0     54      0      9
+
+The iterations took 4 to 12 minutes up to the 12th and 12 to 20 minutes from then on, on under 4 of the run's 8
+threads; the 18th ripped up more and rose to 4,764. The route had not finished when this record was written, so the
+ECO rounds, the final stage and sign-off of this netlist have not run.
+
 Not run
 -------
 

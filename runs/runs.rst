@@ -287,6 +287,16 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0 after repair (800 with the earlier cuts)
      - 1,319
      - 
+   * - route-rdx_splitter-leaves
+     - a91cbeb
+     - rdx_splitter
+     - detailed route, 18 iterations, not finished (clock leaf repair; smaller clusters, padding and useful skew judged before)
+     - -74.7 at global route (-195.4 before the repair)
+     - 
+     - 
+     - 0 (273 with padding)
+     - 4,764 (975 after 17)
+     - 
    * - route-fritzlar_rdx-east
      - cb5ff42
      - fritzlar_rdx (splitter views from its tree stage)

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change has reached the start of its detailed route and the top has not been rebuilt on it (runs route-rdx_splitter-copies, route-fritzlar_rdx-east). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
+The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change is in its detailed route, which converges slowly, and the top has not been rebuilt on it (runs route-rdx_splitter-leaves, route-fritzlar_rdx-east). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
 
@@ -74,8 +74,8 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route: the band, placed freely at 50% (427.008 x 40.128 um), routes globally without overflow, but its detailed route had 1,319 violations after 13 iterations (55,428 after the first) when the session's run stopped (run route-rdx_splitter-copies). The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage.
-- At the splitter's global route setup misses by 195.4 ps from `radix_coarse` to the west buffer's head selects: one leaf of the radix registers' gated clock spans 175 um (272 ps) to reach the coarse index registers at the east end. On its tree, link3_valid_reg is clocked 53.6 ps after the register mean at SS (57.5 ps at FF), over the 50 ps port skew limit, and the west port data registers up to 38 ps after it at FF, which costs the west inputs three hold buffers (run route-rdx_splitter-copies). The sign-off figures of signoff/pending for the splitter are those of the netlist before the change (run make-signoff).
+- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route: the band, placed freely at 50% (427.008 x 40.128 um), routes globally without overflow, but its detailed route converges slowly, 53,582 violations after the first iteration, 975 after 17 and 4,764 after the 18th, which ripped up more, when this was written (run route-rdx_splitter-leaves; 1,319 after 13 in run route-rdx_splitter-copies). The late iterations take 12 to 20 minutes each. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage, and so were placement padding (273 of global-route overflow) and a tree with smaller clusters (-153.9 ps at global route).
+- At the splitter's global route setup misses by 74.7 ps from `radix_coarse` to the west buffer's head selects, after the route stage's clock leaf repair (195.4 ps before it): the coarse index registers at the band's east end are launched 199 ps down their leaf. The repair raised port skew: link3_valid_reg is clocked 75.4 ps after the register mean at SS (53.6 ps on the tree), and the west port data registers up to 61.4 ps after it; the ungated registers' leaves arrive from 119.4 ps before to 58.2 ps after the mean, and the tree stage repairs early port leaves only (run route-rdx_splitter-leaves). The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
 - The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds and by 39.2 ps after both ECO rounds (hold +3.4 ps, no slew pin, no router violation), by the ECO's own timing (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
