@@ -25,7 +25,7 @@ RTL_FILES ?= $(RTL_$(LEVEL))
 export LEVEL OUT THREADS PLATFORM TECH_LEF CELL_LEFS RC_FILE SITE TAP_CELL DONT_USE_CELLS
 export FLOW_DIR := flow
 export SCAN_ENABLE := scan_en
-export SCAN_CHAINS SCAN_ORDER SCAN_END PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT PDN_M6_PITCH
+export SCAN_CHAINS SCAN_ORDER SCAN_END PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT PDN_M6_PITCH PORT_INPUT_LEAD CLOCK_MAX_WIRE
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export PDN_SCRIPT := $(PDN)
@@ -214,13 +214,21 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" \
 	$(STAMP) $(OUT)/4_cts.stamp --log $(OUT)/logs/4_cts.log --outputs $@ \
 	  --inputs $< $(CTS_SCRIPT) flow/wire_rc.tcl flow/port_clock.tcl $(FLOW_SCRIPTS) $(TIMING) $(CELL_LIBS_FF) \
+	  $(if $(PORT_INPUT_LEAD)$(CLOCK_MAX_WIRE),--values "input lead: $(PORT_INPUT_LEAD)" "clock wire: $(CLOCK_MAX_WIRE)") \
 	  -- $(OPENROAD) -no_init -no_splash -exit $(CTS_SCRIPT)
 	$(call corner_report,cts,4_cts.odb,placement,SS)
 	$(call corner_report,cts,4_cts.odb,placement,FF)
 
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb FORCE
-	$(STAMP) $(OUT)/5_route.stamp --log $(OUT)/logs/5_route.log --outputs $@ $(OUT)/5_1_global_route.odb \
-	  --inputs $< flow/route.tcl flow/wire_rc.tcl flow/via_resistance.tcl $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) $(TIMING) \
+# global route with its repairs, then the detailed route from its database, so that a detailed route starts again
+# without the global route
+$(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb FORCE
+	$(STAMP) $(OUT)/5_1_global_route.stamp --log $(OUT)/logs/5_1_global_route.log --outputs $@ \
+	  --inputs $< flow/global_route.tcl flow/wire_rc.tcl $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) $(TIMING) \
+	  -- $(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl
+
+$(OUT)/5_route.odb: $(OUT)/5_1_global_route.odb FORCE
+	$(STAMP) $(OUT)/5_route.stamp --log $(OUT)/logs/5_route.log --outputs $@ \
+	  --inputs $< flow/route.tcl flow/via_resistance.tcl $(FLOW_SCRIPTS) $(TIMING) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/route.tcl
 	$(call corner_report,route,5_route.odb,extracted,SS)
 	$(call corner_report,route,5_route.odb,extracted,FF)

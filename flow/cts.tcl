@@ -38,7 +38,12 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -balance_levels -apply_ndr none -dont_use_dummy_load
-repair_clock_nets
+# a level may hold the tree's long wires to a length of its own (CLOCK_MAX_WIRE, in um)
+if {[info exists ::env(CLOCK_MAX_WIRE)] && $::env(CLOCK_MAX_WIRE) ne ""} {
+  repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+} else {
+  repair_clock_nets
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -200,10 +205,16 @@ read_sdc $::env(SDC_FUNC)
 # port registers
 # the tree builder balances gated against free branches coarsely, and left the egress registers 85 ps ahead of
 # the mean at SS (run signoff-rdx_group). leaf nets whose port registers arrive early get buffers in front of
-# their registers, a buffer a round, until each is within 15 ps of the mean.
+# their registers, a buffer a round, until each is within 15 ps of the mean. a level may keep the leaves whose port
+# registers only capture inputs further ahead (PORT_INPUT_LEAD, in ps): an earlier capture there costs the input's
+# setup budget only, and takes hold buffers off the inputs.
+set input_limit 15.0
+if {[info exists ::env(PORT_INPUT_LEAD)] && $::env(PORT_INPUT_LEAD) ne ""} {
+  set input_limit $::env(PORT_INPUT_LEAD)
+}
 set index 0
 for {set round 0} {$round < 5} {incr round} {
-  set early [port_clock::early_leaves 15.0]
+  set early [port_clock::early_leaves 15.0 $input_limit]
   if {![dict size $early]} {
     break
   }

@@ -21,7 +21,7 @@ proc report_congestion {stage} {
 # incremental global routing after a repair may leave congestion. with overflow left and congestion not allowed, the
 # router widened its rerouting around the overflow again and again on one thread: over an hour in one call, in the
 # splitter's route stage and in the top's ECO (run route-rdx_splitter-gate). the stage's congestion report counts
-# what is left, and the route stage stops on any overflow before the detailed route (flow/route.tcl).
+# what is left, and the route stage stops on any overflow before the detailed route (flow/global_route.tcl).
 if {[info commands ::grt_global_route] eq ""} {
   rename ::global_route ::grt_global_route
   proc ::global_route {args} {
@@ -121,8 +121,9 @@ if {![info exists ::env(ECO_SOURCE)]} {
   estimate_parasitics -placement
 }
 
-# setup at global route still misses by 74.7 ps, from radix_coarse to the west buffer's head selects: the coarse
-# index registers lie at the band's east end, and their leaf takes 199 ps (run route-rdx_splitter-leaves). the
-# detailed route and the ECO rounds run, so that routing, DRC, LVS, hold, slew and capacitance are settled on the
-# routed database; the setup miss stays open with its cause.
-set ::detailed_route_setup_floor -100
+# setup at global route misses by 108.3 ps, from the west buffer's head selects launched through leaf_33 of the
+# ungated registers into the distribution registers of groups 2 and 3 (run route-rdx_splitter-west; the coarse index
+# path of run route-rdx_splitter-leaves now reads better). with the west end's hold buffers halved the detailed route
+# converges several times faster, so it runs, and the ECO rounds, which repair setup on the routed extraction, follow; the
+# setup miss stays open with its cause.
+set ::detailed_route_setup_floor -120

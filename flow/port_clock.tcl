@@ -3,24 +3,29 @@
 # sourced the sign-off helper, whose clock_arrival procedures these use.
 namespace eval port_clock {
   variable registers {}
+  variable input_only {}
 
   # clock pins of the registers on paths from the data inputs or to the outputs
   proc register_clock_pins {} {
     variable registers
+    variable input_only
     if {[llength $registers]} {
       return $registers
     }
-    set found {}
+    set captures {}
     set inputs [all_inputs -no_clocks]
     foreach end [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      lappend found [sta::get_property $end endpoint]
+      lappend captures [sta::get_property $end endpoint]
     }
+    set launches {}
     foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1] {
-      lappend found [sta::get_property $end startpoint]
+      lappend launches [sta::get_property $end startpoint]
     }
     set pins {}
-    foreach pin $found {
+    set launching {}
+    foreach pin [concat $captures $launches] side [concat [lrepeat [llength $captures] in] \
+        [lrepeat [llength $launches] out]] {
       if {[$pin is_top_level_port]} {
         continue
       }
@@ -32,12 +37,28 @@ namespace eval port_clock {
       if {[lsearch -exact $pins $clock_pin] < 0} {
         lappend pins $clock_pin
       }
+      if {$side eq "out"} {
+        dict set launching [get_full_name $clock_pin] 1
+      }
     }
     if {![llength $pins]} {
       error "port_clock: no register on a port path"
     }
     set registers $pins
+    set input_only {}
+    foreach pin $pins {
+      if {![dict exists $launching [get_full_name $pin]]} {
+        dict set input_only [get_full_name $pin] 1
+      }
+    }
     return $pins
+  }
+
+  # whether a port register's clock pin only captures inputs (it launches to no output)
+  proc captures_only {pin} {
+    variable input_only
+    register_clock_pins
+    return [dict exists $input_only [get_full_name $pin]]
   }
 
   # {corner ps} at a pin, and the latency at the slowest corner
@@ -63,20 +84,29 @@ namespace eval port_clock {
     return [dict map {corner seconds} $means { expr {$seconds * 1e12} }]
   }
 
-  # leaf nets whose port registers arrive, on average, more than limit ps ahead of the mean at the slowest corner
-  proc early_leaves {limit} {
+  # leaf nets whose port registers arrive, on average, more than limit ps ahead of the mean at the slowest corner.
+  # a leaf whose port registers only capture inputs may be held to a limit of its own (input_limit).
+  proc early_leaves {limit {input_limit ""}} {
     set means [means]
     set slowest [tcl::mathfunc::max {*}[dict values $means]]
     set corner [lindex [dict keys $means] [lsearch -exact [dict values $means] $slowest]]
     set offsets {}
+    set mixed {}
     foreach pin [register_clock_pins] {
       set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
       dict lappend offsets $net [expr {[dict get [corners $pin] $corner] - $slowest}]
+      if {![captures_only $pin]} {
+        dict set mixed $net 1
+      }
     }
     set early {}
     dict for {net values} $offsets {
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      if {$offset < -$limit} {
+      set bound $limit
+      if {$input_limit ne "" && ![dict exists $mixed $net]} {
+        set bound $input_limit
+      }
+      if {$offset < -$bound} {
         dict set early $net $offset
       }
     }

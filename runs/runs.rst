@@ -297,6 +297,16 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0 (273 with padding)
      - 4,764 (975 after 17)
      - 
+   * - route-rdx_splitter-west
+     - this commit's parent and this commit
+     - rdx_splitter
+     - detailed route in scratch, 12 iterations (west end's hold buffers halved by the input lead); global route of the kept tree
+     - -108.3 at global route (-74.7 before; -152.5 to -431.3 on the other trees)
+     - 
+     - 
+     - 0 (973 with the west end spread)
+     - 353 after 12 iterations (1,534 before)
+     - 
    * - route-fritzlar_rdx-east
      - cb5ff42
      - fritzlar_rdx (splitter views from its tree stage)

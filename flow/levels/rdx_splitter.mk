@@ -28,3 +28,19 @@ SCAN_ORDER := clock
 # south rows ("queues buffer", "queues buffer copies"), and the shared control in the middle ("control"); each left
 # more congestion or a worse tree-stage slack than the freely placed band
 SPLITTER_ANCHORS :=
+
+# the west port registers only capture inputs. the tree builder leaves their leaves about 43 ps ahead of the mean at
+# SS, and the tree stage delayed them by a buffer a round to within 15 ps, which put them at or after the mean at FF:
+# hold repair at FF (5% derates on about 300 ps of insertion, 10 ps of margin) then gave most of the 520 inputs two
+# HB4xp67 (1,055 in all), packed with the registers at the west end, whose rows held 73% of the detailed router's
+# violations after 9 iterations and 81% after 12 (run route-rdx_splitter-west). left up to 45 ps ahead, the west
+# inputs take 578 hold buffers, one on most inputs. the detailed route on a tree with the same lead (and a far-leaf
+# repair, not kept) had 1,553 violations after 6 iterations against 3,693, and no marker at the west end after 7.
+# the inputs' setup budget keeps over 400 ps, and sign-off's port skew allows 50 ps.
+PORT_INPUT_LEAD := 45
+
+# clock wires longer than 100 um get a repeater (207 um by default). on trees with the input lead the band's long
+# leaf inputs (the radix clock's leaf of the coarse index registers, 218.8 ps, and leaf_33 of the ungated registers,
+# 243.5 ps to link3_valid_reg) put global-route setup at -152.5 ps (-282.5 ps with the far-leaf repair); with 100 um
+# it reads -108.3 ps, with no overflow (run route-rdx_splitter-west)
+CLOCK_MAX_WIRE := 100

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change is in its detailed route, which converges slowly, and the top has not been rebuilt on it (runs route-rdx_splitter-leaves, route-fritzlar_rdx-east). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
+The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change is in its detailed route, which converged slowly until the west end's hold buffers were halved and now converges several times faster in a scratch run, and the top has not been rebuilt on it (runs route-rdx_splitter-leaves, route-rdx_splitter-west, route-fritzlar_rdx-east). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
 
@@ -52,11 +52,11 @@ and ends with one line `N passed, N failed`.
 
 `tests/splitter_trace/run.py` runs every bench test of the splitter twice, with the splitter RTL of a revision (6f6ab98, before the distribution register under each group, by default) and with the checkout's, and fails at the first cycle at which a splitter port differs. It runs outside CI; `--bad CYCLE` flips one port bit to show it fail.
 
-A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_route.odb`, the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png` from each level's final GDS with KLayout (`flow/layout_picture.py`), the splitter's band in four stacked segments.
+A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar_rdx`; the top builds its partitions' views first). Stages land in `build/<level>/` as `1_synth.v`, `2_floorplan.odb`, `3_1_global_place.odb`, `3_2_scan.odb` and `3_place.odb`, with reports in `build/<level>/reports/`, and each stage is redone when the content of its inputs changes. `make views LEVEL=...` writes a partition's abstract LEF and one Liberty view for each of SS, TT and FF from its placed database. `make cts`, `make route`, `make eco` and `make final` continue to `4_cts.odb`, `5_1_global_route.odb` (global route with its repairs and gates) and `5_route.odb` (the detailed route from it, with the markers left after each iteration in `reports/route.drc.rpt-N.rpt`), the ECO databases on the routed database's extraction, `6_final.odb` and `6_final.gds`, and `make handoff` writes a level's GDS (the top's with both partitions' layouts), abstract LEF, Liberty for SS, TT and FF (each corner in its own session), netlist, SPEF, SDC for `func` and `shift` and its pin order to `build/<level>/handoff/`, and fails on a missing or empty view (`flow/check_handoff.py`); `make pins` writes the pin orders to `doc/pins/`. Each view's first line gives the mean clock arrival at its registers, which the top's tree balances against. For the group and the splitter, views come from the final database; `make views LEVEL=rdx_splitter VIEW_FROM=4_cts` writes them from the splitter's clock tree instead, with the tree's insertion delay in their arcs, so that the top can be built while the splitter routes. The top's ECO routes every net again after each round's repairs. The splitter's placement anchors its link registers under their pins (`flow/splitter_regions.py`), and its scan chains walk one clock net at a time. `make pictures` draws `runs/<level>.png` from each level's final GDS with KLayout (`flow/layout_picture.py`), the splitter's band in four stacked segments.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). The splitter's route stage goes on to the detailed route down to -100 ps of setup at global route, where the group's stops below -50 ps, since the coarse index registers at the band's east end still launch 199 ps down their leaf; the detailed route and the ECO rounds settle routing, DRC, LVS, hold and slew on the routed database while that miss stays open. The detailed route runs to convergence and the ECO rounds run at every level. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does.
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). The splitter's route stage goes on to the detailed route down to -120 ps of setup at global route, where the group's stops below -50 ps, since its tree's far-flung leaves still launch late (-108.3 ps, run route-rdx_splitter-west); the detailed route and the ECO rounds settle routing, DRC, LVS, hold and slew on the routed database while that miss stays open. The detailed route runs to convergence and the ECO rounds run at every level. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
 
 ## Contents
 
@@ -74,8 +74,8 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route: the band, placed freely at 50% (427.008 x 40.128 um), routes globally without overflow, but its detailed route converges slowly, 53,582 violations after the first iteration, 975 after 17 and 4,764 after the 18th, which ripped up more, when this was written (run route-rdx_splitter-leaves; 1,319 after 13 in run route-rdx_splitter-copies). The late iterations take 12 to 20 minutes each. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage, and so were placement padding (273 of global-route overflow) and a tree with smaller clusters (-153.9 ps at global route).
-- At the splitter's global route setup misses by 74.7 ps from `radix_coarse` to the west buffer's head selects, after the route stage's clock leaf repair (195.4 ps before it): the coarse index registers at the band's east end are launched 199 ps down their leaf. The repair raised port skew: link3_valid_reg is clocked 75.4 ps after the register mean at SS (53.6 ps on the tree), and the west port data registers up to 61.4 ps after it; the ungated registers' leaves arrive from 119.4 ps before to 58.2 ps after the mean, and the tree stage repairs early port leaves only (run route-rdx_splitter-leaves). The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
+- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route. Its detailed route converged slowly (53,582 violations after the first iteration, 1,534 after 12, 975 after 17, run route-rdx_splitter-leaves) because of the band's west end: from the 9th iteration on it held 73 to 81% of the markers, where the west inputs' hold buffers (1,055 HB4xp67, two on most of the 520 inputs) packed the rows beside the west port registers to 99%. The tree stage now keeps the west port leaves up to 45 ps ahead of the mean, which halves those hold buffers (578), and a scratch detailed route of such a tree read 1,553 after 6 iterations against 3,693 and 353 after 12 against 1,534, with no marker at the west end after 7; what is left lies in the middle of the band, where the crossing bus's repeaters stand in columns (run route-rdx_splitter-west). The route stage of the kept tree was started on this commit and has not finished. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage, and so were placement padding (273 of global-route overflow), a tree with smaller clusters (-153.9 ps at global route), the west end spread before global routing (973 of overflow) and the west port registers anchored one register apart (the placement's congestion report stopped with GRT-0229).
+- At the splitter's global route setup misses by 108.3 ps on the kept tree (input lead 45 ps, clock wires held to 100 um), from the west buffer's head selects launched through `clkbuf_leaf_33_clk_regs`, a leaf whose 12 registers span x = 38 to 342 um, into the distribution registers of groups 2 and 3; the route stage's setup gate is at -120 ps for it. Without the 100 um wires the same leaf and the radix clock's leaf of the coarse index registers (an input net spanning x = 190 to 383 um) gave -152.5 to -431.3 ps (run route-rdx_splitter-west; -74.7 ps on the tree before, run route-rdx_splitter-leaves). Port skew: link3_valid_reg on leaf_33 is clocked 74.8 ps after the register mean at SS and 51.9 ps at FF on the kept tree; the west port registers stand 44.5 ps ahead at SS. The next fix belongs in the tree: split leaves whose registers lie far apart, and give the coarse index registers a leaf near them. The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
 - The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds and by 39.2 ps after both ECO rounds (hold +3.4 ps, no slew pin, no router violation), by the ECO's own timing (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
