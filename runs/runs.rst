@@ -298,7 +298,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 4,764 (975 after 17)
      - 
    * - route-rdx_splitter-west
-     - this commit's parent and this commit
+     - 6ce8035 (scratch), 33a1a5f
      - rdx_splitter
      - detailed route in scratch, 12 iterations (west end's hold buffers halved by the input lead); global route of the kept tree
      - -108.3 at global route (-74.7 before; -152.5 to -431.3 on the other trees)
