@@ -200,8 +200,10 @@ far leaf, routed in a scratch session past its setup gate (-431.3 ps) to judge t
      - 
 
 The markers left lie at x = 190 to 300 um, the middle of the band where the crossing bus's repeaters stand in columns
-and group 1's word queue sits east of its group. The route stage of the kept configuration was started with
-``make route LEVEL=rdx_splitter THREADS=8`` on this commit.
+and group 1's word queue sits east of its group. The route stage of the kept configuration, ``make route LEVEL=rdx_splitter THREADS=8`` at commit
+33a1a5f, gave the same tree as the scratch session of 6 threads (2,796 hold buffers, the same port clock report) and
+the same global route, -108.3 ps with no overflow, and went on to its detailed route; it had not finished when this
+was written.
 
 Not kept
 --------
@@ -216,3 +218,8 @@ Not kept
 - The far-leaf repair on every far leaf moved nine leaves of the west buffer's gated clocks as well, and the global
   route then missed setup by 431.3 ps from ``radix_coarse[2]_reg``, launched 444 ps after the mean; the repair is
   held to leaves of port registers.
+- Far leaves split at the tree's output, in a scratch session on the kept tree after its repairs (placement
+  parasitics, SS only): every register more than 60 um from its leaf buffer, grouped within 30 um, got a new leaf
+  buffer of its own driven from the leaf's input net (59 buffers). The worst port register went from 79.2 to 103.3 ps
+  after the mean (``link3_valid_reg``) and setup from about -8 to -63.1 ps, since each new buffer hangs at the far
+  end of its parent's wire. It was not carried into the tree stage.
