@@ -185,7 +185,20 @@ far leaf, routed in a scratch session past its setup gate (-431.3 ps) to judge t
      - 565
      - 448
      - 353
-   * - of them within 20 um of the west edge
+   * - kept tree, route stage (33a1a5f)
+     - 
+     - 21,128
+     - 20,300
+     - 5,547
+     - 2,772
+     - 1,711
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - of them within 20 um of the west edge (input lead 45 ps)
      - 
      - 714
      - 583
@@ -198,6 +211,11 @@ far leaf, routed in a scratch session past its setup gate (-431.3 ps) to judge t
      - 
      - 
      - 
+
+The kept tree's route stage counts are the markers of its reports (its first iteration's report is not written);
+within 20 um of the west edge it had 751, 499, 194, 71 and 28 of them after iterations 2 to 6. The scratch route of
+the other tree went on to 200 violations after 15 iterations, 148 after 17 and 68 after 22, about 2 hours 10 minutes
+from its start, where the route stage before stood at 975 after 17 iterations after about 3 hours 30 minutes.
 
 The markers left lie at x = 190 to 300 um, the middle of the band where the crossing bus's repeaters stand in columns
 and group 1's word queue sits east of its group. The route stage of the kept configuration, ``make route LEVEL=rdx_splitter THREADS=8`` at commit

@@ -305,7 +305,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
      - 0 (973 with the west end spread)
-     - 353 after 12 iterations (1,534 before)
+     - 68 after 22 iterations in scratch (1,534 after 12 before); route stage 1,711 after 6
      - 
    * - route-fritzlar_rdx-east
      - cb5ff42

@@ -74,7 +74,7 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route. Its detailed route converged slowly (53,582 violations after the first iteration, 1,534 after 12, 975 after 17, run route-rdx_splitter-leaves) because of the band's west end: from the 9th iteration on it held 73 to 81% of the markers, where the west inputs' hold buffers (1,055 HB4xp67, two on most of the 520 inputs) packed the rows beside the west port registers to 99%. The tree stage now keeps the west port leaves up to 45 ps ahead of the mean, which halves those hold buffers (578), and a scratch detailed route of such a tree read 1,553 after 6 iterations against 3,693 and 353 after 12 against 1,534, with no marker at the west end after 7; what is left lies in the middle of the band, where the crossing bus's repeaters stand in columns (run route-rdx_splitter-west). The route stage of the kept tree was started on this commit and has not finished. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage, and so were placement padding (273 of global-route overflow), a tree with smaller clusters (-153.9 ps at global route), the west end spread before global routing (973 of overflow) and the west port registers anchored one register apart (the placement's congestion report stopped with GRT-0229).
+- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route. Its detailed route converged slowly (53,582 violations after the first iteration, 1,534 after 12, 975 after 17, run route-rdx_splitter-leaves) because of the band's west end: from the 9th iteration on it held 73 to 81% of the markers, where the west inputs' hold buffers (1,055 HB4xp67, two on most of the 520 inputs) packed the rows beside the west port registers to 99%. The tree stage now keeps the west port leaves up to 45 ps ahead of the mean, which halves those hold buffers (578), and a scratch detailed route of such a tree read 1,553 after 6 iterations against 3,693 and 353 after 12 against 1,534, with no marker at the west end after 7; what is left lies in the middle of the band, where the crossing bus's repeaters stand in columns (run route-rdx_splitter-west). The route stage of the kept tree read 1,711 after 6 iterations (3,693 before) and had not finished when this was written; the scratch route reached 68 after 22 iterations in about 2 hours 10 minutes, where the route stage before stood at 975 after 17 in about 3 hours 30 minutes. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers, and the band's shared control gathers at its east end. Five anchorings (queues, copies, the west buffer in the south rows, the control in the middle) were worse at placement or at the tree stage, and so were placement padding (273 of global-route overflow), a tree with smaller clusters (-153.9 ps at global route), the west end spread before global routing (973 of overflow) and the west port registers anchored one register apart (the placement's congestion report stopped with GRT-0229).
 - At the splitter's global route setup misses by 108.3 ps on the kept tree (input lead 45 ps, clock wires held to 100 um), from the west buffer's head selects launched through `clkbuf_leaf_33_clk_regs`, a leaf whose 12 registers span x = 38 to 342 um, into the distribution registers of groups 2 and 3; the route stage's setup gate is at -120 ps for it. Without the 100 um wires the same leaf and the radix clock's leaf of the coarse index registers (an input net spanning x = 190 to 383 um) gave -152.5 to -431.3 ps (run route-rdx_splitter-west; -74.7 ps on the tree before, run route-rdx_splitter-leaves). Port skew: link3_valid_reg on leaf_33 is clocked 74.8 ps after the register mean at SS and 51.9 ps at FF on the kept tree; the west port registers stand 44.5 ps ahead at SS. The next fix belongs in the tree: split leaves whose registers lie far apart, and give the coarse index registers a leaf near them. The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
 - The top's tree now balances the partitions within 7.5 ps of the top's mean and the port registers within 30.8 ps at SS, on the splitter's tree-stage views; routed on them, the top has 0 router violations and misses setup by 157.8 ps on the merge chain into the east registers before its ECO rounds and by 39.2 ps after both ECO rounds (hold +3.4 ps, no slew pin, no router violation), by the ECO's own timing (run route-fritzlar_rdx-east). The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
