@@ -240,6 +240,9 @@ $(OUT)/%.spef: $(OUT)/%.odb FORCE
 	  --inputs $< flow/extract.tcl flow/via_resistance.tcl flow/load.tcl $(RCX_RULES) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl
 
+# a level's own ECO settings, read by flow/eco.tcl when the file exists
+ECO_TCL := $(wildcard flow/levels/$(LEVEL).eco.tcl)
+
 # timing ECO on the routed database: slew, hold and setup repaired on its extraction, then the changed nets routed
 # again. the resizer judges the nets that it changes without their wires (EST-0027), so each round checks its routed
 # result on a new extraction and buffers what is still over its limit, and a second round runs on the new extraction.
@@ -247,7 +250,8 @@ define eco_rule
 $(OUT)/$(2).odb: $(OUT)/$(1).odb $(OUT)/$(1).spef $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" ECO_SOURCE=$(1) ECO_TARGET=$(2) \
 	$(STAMP) $(OUT)/$(2).stamp --log $(OUT)/logs/$(2).log --outputs $$@ \
-	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) \
+	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl flow/port_clock.tcl flow/eco_clock.tcl $(ECO_TCL) \
+	    $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) \
 	    $(TIMING) $(CELL_LIBS_FF) $(FAST_MACRO_LIBS) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl
 endef

@@ -188,6 +188,11 @@ if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(GLOBAL_ROUTE_TCL)
 }
 
+# a level's own ECO settings
+if {[file exists $::env(FLOW_DIR)/levels/$::env(LEVEL).eco.tcl]} {
+  source $::env(FLOW_DIR)/levels/$::env(LEVEL).eco.tcl
+}
+
 # a level may hold its ECO rounds (::eco_held 1) or some of them (::eco_held, a list of the held stages' names): the
 # target is then the source as routed, and its misses stand in the stage reports and in sign-off
 if {[info exists ::eco_held] && ($::eco_held eq "1" || $::env(ECO_TARGET) in $::eco_held)} {
@@ -214,6 +219,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
     [format %.1f [sta::worst_slack -min]] ps"
+
+  # a level may move the clocks of its setup misses' late launching registers toward the register mean, in the
+  # first round, ahead of its repairs (::eco_launch_limit, ps after the mean; flow/eco_clock.tcl)
+  if {$pass == 1 && [info exists ::eco_launch_limit]} {
+    source $::env(FLOW_DIR)/port_clock.tcl
+    source $::env(FLOW_DIR)/eco_clock.tcl
+    eco_clock::repair $::eco_launch_limit 10.0 2000
+  }
 
   # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]

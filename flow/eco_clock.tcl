@@ -1,0 +1,184 @@
+# clock skew on the routed tree, for the ECO rounds (flow/eco.tcl)
+# the tree builder balances each clock domain (the clock port, or a clock gate's output) as one tree on the tree
+# stage's wire estimates, and the routed tree keeps some registers well off the register mean.
+# a domain whose registers lie mostly at one end of the splitter's band reaches its few registers at
+# the other end through a long branch of repeaters, after the mean; at the splitter's global route the worst setup
+# paths start at such registers. a register that launches a setup miss and that the tree reaches more than a limit
+# after the register mean at the slowest corner gets a clock buffer of its own beside it, fed from the net on its
+# own branch, or on the chain above its domain's tree, whose arrival brings it nearest the mean. its own inputs must
+# keep the setup slack that the earlier clock takes from them.
+# hold repair follows in the same round, and the new clock nets are routed with the round's other changes.
+namespace eval eco_clock {
+  # delay of a loaded clock buffer and of clock wire, in ps and ps per um at the slowest corner, read from the
+  # splitter's repeater chains at global route (about 47 ps for 90 um with a BUFx12, 25 to 47 ps a buffer)
+  variable buffer_delay 33.0
+  variable wire_delay 0.21
+  # a repeater every 100 um of new clock wire, as the splitter's tree stage has (CLOCK_MAX_WIRE)
+  variable repeater_um 100.0
+  # setup slack in ps under which an endpoint's launching register is read
+  variable slack_max 0.0
+
+  proc is_buffer {instance} {
+    return [string match BUF* [[$instance getMaster] getName]]
+  }
+
+  proc center {instance} {
+    set box [$instance getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # clock nets from a register's leaf up to the net of its domain's root, each with its driver's output arrival,
+  # latest first. the chain above a clock gate's output ends there; the clock port's net ends the rest.
+  proc ancestors {iterm corner} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set instance [$driver getInst]
+      set output [get_pins [$instance getName]/[[$driver getMTerm] getName]]
+      lappend chain [list $net $instance [dict get [port_clock::corners $output] $corner]]
+      if {![is_buffer $instance]} {
+        break
+      }
+      set net [[$instance findITerm A] getNet]
+    }
+    return $chain
+  }
+
+  # worst setup slack at a register's data and scan inputs
+  proc input_slack {instance} {
+    set worst ""
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$instance getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # limit: ps after the register mean at which a launching register counts as late; margin: setup slack in ps that
+  # its inputs keep; paths: failing endpoints read
+  proc repair {limit margin paths} {
+    variable buffer_delay
+    variable wire_delay
+    variable repeater_um
+    variable slack_max
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set means [port_clock::means]
+    set mean [tcl::mathfunc::max {*}[dict values $means]]
+    set corner [lindex [dict keys $means] [lsearch -exact [dict values $means] $mean]]
+
+    # launching registers of failing setup paths, with their worst slack
+    set launches {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+        -slack_max $slack_max] {
+      set start [get_property $path startpoint]
+      if {[$start is_top_level_port]} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [$start instance]] getName]
+      set slack [get_property $path slack]
+      if {![dict exists $launches $name] || $slack < [dict get $launches $name]} {
+        dict set launches $name $slack
+      }
+    }
+
+    set index 0
+    set late 0
+    dict for {name slack} $launches {
+      set instance [$block findInst $name]
+      set iterm [$instance findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set own [dict get [port_clock::corners [get_pins $name/CLK]] $corner]
+      if {$own - $mean <= $limit} {
+        continue
+      }
+      incr late
+      set room [input_slack $instance]
+      lassign [center $instance] x y
+      # the latest tap that brings the register to the mean or before; the earliest otherwise
+      set tap ""
+      set chain [ancestors $iterm $corner]
+      foreach link [lrange $chain 1 end] {
+        lassign $link net driver time
+        lassign [center $driver] driver_x driver_y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+        set repeaters [expr {int($distance / $repeater_um)}]
+        set estimate [expr {$time + $buffer_delay * (2 + $repeaters) + $wire_delay * $distance}]
+        set tap [list $net $driver_x $driver_y $repeaters $estimate]
+        if {$estimate <= $mean} {
+          break
+        }
+      }
+      if {$tap eq ""} {
+        puts [format "launch clock: %s at %.1f ps has no branch above its leaf" $name $own]
+        continue
+      }
+      lassign $tap net driver_x driver_y repeaters estimate
+      # a tap well ahead of the mean gets delay buffers beside the register
+      set delays 0
+      if {$estimate < $mean - $limit} {
+        set delays [expr {int(($mean - $estimate) / $buffer_delay)}]
+        set estimate [expr {$estimate + $delays * $buffer_delay}]
+      }
+      set gain [expr {$own - $estimate}]
+      # the estimate read up to 28 ps early against the placement's parasitics, so a tap must promise more than
+      # that twice over
+      if {$gain < 60.0} {
+        puts [format "launch clock: %s at %.1f ps, no tap brings it nearer the mean (%.1f ps at best)" $name \
+          $own $estimate]
+        continue
+      }
+      if {$room ne "" && $room - $gain < $margin} {
+        puts [format "launch clock: %s at %.1f ps keeps its clock: its inputs have %.1f ps of setup slack" $name \
+          $own $room]
+        continue
+      }
+      # a buffer beside the tap's driver, so that the tapped net takes one more pin and no wire, repeaters evenly
+      # along the way, then the delay buffers and the leaf buffer beside the register
+      set places [list [list $driver_x $driver_y]]
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set share [expr {double($step) / ($repeaters + 1)}]
+        lappend places [list [expr {round($driver_x + ($x - $driver_x) * $share)}] \
+          [expr {round($driver_y + ($y - $driver_y) * $share)}]]
+      }
+      for {set step 0} {$step <= $delays} {incr step} {
+        lappend places [list $x $y]
+      }
+      set input $net
+      set part 0
+      foreach place $places {
+        set buffer [odb::dbInst_create $block $master clkbuf_launch_${index}_$part]
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clknet_launch_${index}_$part]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        set input $output
+        incr part
+      }
+      $iterm disconnect
+      $iterm connect $input
+      puts [format "launch clock: %s (slack %.1f ps) at %.1f ps, tapped at %s through %d buffers for about %.1f ps" \
+        $name $slack $own [$net getName] $part $estimate]
+      incr index
+    }
+    puts "launch clock: $late late launching registers of [dict size $launches], $index given a tap"
+    return $index
+  }
+}
