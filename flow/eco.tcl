@@ -220,12 +220,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
     [format %.1f [sta::worst_slack -min]] ps"
 
-  # a level may move the clocks of its setup misses' late launching registers toward the register mean, in the
-  # first round, ahead of its repairs (::eco_launch_limit, ps after the mean; flow/eco_clock.tcl)
+  # a level may move the clocks of its setup misses' late launching registers, and of its late port registers,
+  # toward the register mean, in the first round, ahead of its repairs (::eco_launch_limit and ::eco_port_limit,
+  # ps after the mean; flow/eco_clock.tcl)
   if {$pass == 1 && [info exists ::eco_launch_limit]} {
     source $::env(FLOW_DIR)/port_clock.tcl
     source $::env(FLOW_DIR)/eco_clock.tcl
-    eco_clock::repair $::eco_launch_limit 10.0 2000
+    set port_limit ""
+    if {[info exists ::eco_port_limit]} {
+      set port_limit $::eco_port_limit
+    }
+    eco_clock::repair $::eco_launch_limit 10.0 2000 $port_limit
   }
 
   # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup

@@ -68,7 +68,8 @@ namespace eval eco_clock {
 
   # limit: ps after the register mean at which a launching register counts as late; margin: setup slack in ps that
   # its inputs keep; paths: failing endpoints read
-  proc repair {limit margin paths} {
+  # port_limit: ps after the mean beyond which a port register gets a tap too, for sign-off's port skew
+  proc repair {limit margin paths {port_limit ""}} {
     variable buffer_delay
     variable wire_delay
     variable repeater_um
@@ -90,21 +91,31 @@ namespace eval eco_clock {
       }
       set name [[sta::sta_to_db_inst [$start instance]] getName]
       set slack [get_property $path slack]
-      if {![dict exists $launches $name] || $slack < [dict get $launches $name]} {
-        dict set launches $name $slack
+      if {![dict exists $launches $name] || $slack < [lindex [dict get $launches $name] 0]} {
+        dict set launches $name [list $slack $limit]
+      }
+    }
+    # port registers, each under the port limit
+    if {$port_limit ne ""} {
+      foreach pin [port_clock::register_clock_pins] {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $launches $name]} {
+          dict set launches $name [list "" $port_limit]
+        }
       }
     }
 
     set index 0
     set late 0
-    dict for {name slack} $launches {
+    dict for {name entry} $launches {
+      lassign $entry slack bound
       set instance [$block findInst $name]
       set iterm [$instance findITerm CLK]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
       set own [dict get [port_clock::corners [get_pins $name/CLK]] $corner]
-      if {$own - $mean <= $limit} {
+      if {$own - $mean <= $bound} {
         continue
       }
       incr late
@@ -174,11 +185,13 @@ namespace eval eco_clock {
       }
       $iterm disconnect
       $iterm connect $input
-      puts [format "launch clock: %s (slack %.1f ps) at %.1f ps, tapped at %s through %d buffers for about %.1f ps" \
-        $name $slack $own [$net getName] $part $estimate]
+      set reason [expr {$slack eq "" ? "port register" : [format "slack %.1f ps" $slack]}]
+      puts [format "launch clock: %s (%s) at %.1f ps, tapped at %s through %d buffers for about %.1f ps" \
+        $name $reason $own [$net getName] $part $estimate]
       incr index
     }
-    puts "launch clock: $late late launching registers of [dict size $launches], $index given a tap"
+    puts "launch clock: $late late registers of [dict size $launches] launching setup misses or at the ports,\
+      $index given a tap"
     return $index
   }
 }
