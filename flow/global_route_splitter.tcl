@@ -11,6 +11,18 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
 
+# repeaters one site apart
+# the slew and setup repairs of this stage put their repeaters beside the crossing bus's, in columns: with them
+# abutting, the global router detoured the bus's nets around the columns (a 51.8 um net given 319.8 um of guides,
+# mostly on M2, and a clock net of the ungated registers 212.0 um for 92.7 um), and setup read -108.3 ps here
+# against +30.6 ps on the same database with placement parasitics; the detailed route then stalled at 8 violations
+# from its 41st iteration, shorts and spacing against the supply's via stacks at x = 222 to 240 um, where the cells
+# filled 64% of the area (run route-rdx_splitter-kept). with every repeater kept one site from its neighbours at each
+# legalization of the stage (1% more wire), setup reads -9.9 ps with no overflow.
+set_placement_padding -masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R \
+  BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} -left 1 -right 1
+
 # the route stage's first global route (report_congestion in flow/report.tcl) takes 10 rounds of rerouting, which
 # left the band overflowing; the band takes 30
 proc report_congestion {stage} {
@@ -121,9 +133,3 @@ if {![info exists ::env(ECO_SOURCE)]} {
   estimate_parasitics -placement
 }
 
-# setup at global route misses by 108.3 ps, from the west buffer's head selects launched through leaf_33 of the
-# ungated registers into the distribution registers of groups 2 and 3 (run route-rdx_splitter-west; the coarse index
-# path of run route-rdx_splitter-leaves now reads better). with the west end's hold buffers halved the detailed route
-# converges several times faster, so it runs, and the ECO rounds, which repair setup on the routed extraction, follow; the
-# setup miss stays open with its cause.
-set ::detailed_route_setup_floor -120
