@@ -317,3 +317,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - route-fritzlar_rdx-kept
+     - 0beb52a
+     - fritzlar_rdx (splitter views from its kept tree's tree stage)
+     - final
+     - -42.8 (final, SS); -155.3 routed before ECO; +7.9 at global route; -10.8 at the tree stage
+     - 
+     - +2.9 at FF, +5.9 at SS (final)
+     - 0
+     - 0
+     - 
+   * - route-rdx_splitter-kept
+     - 0beb52a, 4100ab6
+     - rdx_splitter (kept tree)
+     - detailed route, stopped after 43 iterations
+     - -108.3 at global route; -9.9 with the repeaters one site apart (scratch)
+     - 
+     - 
+     - 0
+     - 8 after 41 to 43 iterations
+     - 
