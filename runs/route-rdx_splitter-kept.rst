@@ -66,7 +66,10 @@ A scratch global route of the same tree with every repeater (BUFx2 to BUFx12f) k
 at each legalization of the stage (``set_placement_padding -left 1 -right 1``; first legalization moved cells up to
 22.4 um, 1% more wire) read -9.9 ps with no overflow, worst path ``radix_coarse[2]_reg`` into the west buffer's head
 selects. Committed in 4100ab6, with the splitter's setup floor of -120 ps removed, so that its route stage holds
-the standard -50 ps gate; its route stage was started from the committed flow.
+the standard -50 ps gate. The route stage from the committed flow (``make route LEVEL=rdx_splitter THREADS=8`` at
+6348787) gave the same global route (-9.9 ps, no overflow), and its detailed route read 51,874 / 21,335 / 20,512 /
+5,405 / 3,024 / 2,018 violations after iterations 1 to 6 and 921 after 10 (819 on the tree before); it was still
+running when this record was written.
 
 Tree trials, not kept
 ---------------------
