@@ -111,6 +111,7 @@ namespace eval eco_clock {
 
     set index 0
     set late 0
+    set left {}
     dict for {name entry} $launches {
       lassign $entry slack bound
       set instance [$block findInst $name]
@@ -187,6 +188,7 @@ namespace eval eco_clock {
         set input $output
         incr part
       }
+      lappend left [[$iterm getNet] getName]
       $iterm disconnect
       $iterm connect $input
       set reason [expr {$slack eq "" ? "port register" : [format "slack %.1f ps" $slack]}]
@@ -196,6 +198,31 @@ namespace eval eco_clock {
     }
     puts "launch clock: $late late registers of [dict size $launches] launching setup misses or at the ports,\
       $index given a tap"
+    # a clock net whose registers all took taps keeps its buffer, which drives nothing, and the router stops at its
+    # output pin (DRT-0222 at the top's clkbuf_free_2, whose three merge-queue registers were all tapped, run
+    # route-fritzlar_rdx-leaves): such a buffer goes, and so does each buffer above it left without loads
+    set removed 0
+    foreach name [lsort -unique $left] {
+      set net [$block findNet $name]
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+          break
+        }
+        set instance [$driver getInst]
+        set above [[$instance findITerm A] getNet]
+        odb::dbInst_destroy $instance
+        odb::dbNet_destroy $net
+        incr removed
+        if {$above eq "NULL"} {
+          break
+        }
+        set net $above
+      }
+    }
+    if {$removed} {
+      puts "launch clock: $removed clock buffers left without loads removed"
+    }
     return $index
   }
 }
