@@ -15,6 +15,7 @@ GLOBAL_PLACE_ARGS :=
 FLOORPLAN_HOOK :=
 SPLITTER_ANCHORS :=
 GLOBAL_ROUTE_TCL :=
+GLOBAL_ROUTE_INPUTS :=
 PDN_M6_PITCH :=
 CTS_INPUTS :=
 include flow/levels/$(LEVEL).mk
@@ -207,7 +208,8 @@ LIBS="$(CELL_LIBS_$(4))" MACRO_LIBS="$(MACRO_LIBS_$(4))" REPORT_STAGE=$(1)_$(COR
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/corner_report.tcl
 endef
 
-# a level may build its tree by a script of its own, and add a script to its global routing
+# a level may build its tree by a script of its own, and add a script to its global routing (with the files that
+# the script sources in GLOBAL_ROUTE_INPUTS)
 CTS_SCRIPT ?= flow/cts.tcl
 export GLOBAL_ROUTE_TCL
 
@@ -224,7 +226,7 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
 # without the global route
 $(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb FORCE
 	$(STAMP) $(OUT)/5_1_global_route.stamp --log $(OUT)/logs/5_1_global_route.log --outputs $@ \
-	  --inputs $< flow/global_route.tcl flow/wire_rc.tcl $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) $(TIMING) \
+	  --inputs $< flow/global_route.tcl flow/wire_rc.tcl $(GLOBAL_ROUTE_TCL) $(GLOBAL_ROUTE_INPUTS) $(FLOW_SCRIPTS) $(TIMING) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl
 
 # a level with flow/levels/LEVEL.route.tcl routes in chunks of iterations, each saved (flow/route_chunks.tcl)
@@ -255,7 +257,7 @@ $(OUT)/$(2).odb: $(OUT)/$(1).odb $(OUT)/$(1).spef $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" ECO_SOURCE=$(1) ECO_TARGET=$(2) \
 	$(STAMP) $(OUT)/$(2).stamp --log $(OUT)/logs/$(2).log --outputs $$@ \
 	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl flow/route_retry.tcl flow/port_clock.tcl flow/eco_clock.tcl $(ECO_TCL) \
-	    $(GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS) \
+	    $(GLOBAL_ROUTE_TCL) $(GLOBAL_ROUTE_INPUTS) $(FLOW_SCRIPTS) \
 	    $(TIMING) $(CELL_LIBS_FF) $(FAST_MACRO_LIBS) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl
 endef

@@ -11,6 +11,13 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
 
+# setup floor of the route stage (flow/global_route.tcl, -50 ps by default). with the supply's via stacks thinned in
+# the band's middle (flow/splitter_regions.py) the global route reads -64.3 ps without overflow, from radix_coarse,
+# clocked at 672 ps at the end of the radix clock's branch, to the west buffer's head selects (run
+# route-rdx_splitter-stacks). the ECO rounds give such late launching registers a tap nearer the register mean
+# (flow/levels/rdx_splitter.eco.tcl), so the detailed route goes on down to -100 ps.
+set ::detailed_route_setup_floor -100
+
 # repeaters one site apart
 # the slew and setup repairs of this stage put their repeaters beside the crossing bus's, in columns: with them
 # abutting, the global router detoured the bus's nets around the columns (a 51.8 um net given 319.8 um of guides,
@@ -51,85 +58,12 @@ if {[info commands ::grt_global_route] eq ""} {
 # the register mean. a register more than 60 um from its leaf buffer moves to the leaf of the same clock whose
 # buffer is nearest, if that is at most half as far and the leaf has fewer than 20 registers (-74.7 ps at global
 # route with 106 registers moved; with 30 um, 456 registers moved and -276.2 ps, run route-rdx_splitter-leaves).
-proc move_far_registers {limit_um capacity} {
-  set block [ord::get_db_block]
-  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
-
-  # leaves by the clock net at the root of their branch
-  set leaves {}
-  set counts {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf_* [$net getName]]} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set root $net
-    set buffer $driver
-    while {[string match clkbuf_* [$buffer getName]]} {
-      set root [[$buffer findITerm A] getNet]
-      set upstream [$root getFirstOutput]
-      if {$upstream eq "NULL"} {
-        break
-      }
-      set buffer [$upstream getInst]
-    }
-    set box [$driver getBBox]
-    dict lappend leaves [$root getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr count
-      }
-    }
-    dict set counts [$net getName] $count
-  }
-
-  set moved 0
-  dict for {root members} $leaves {
-    foreach member $members {
-      lassign $member net x y
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-          continue
-        }
-        set box [[$iterm getInst] getBBox]
-        set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set own [expr {abs($register_x - $x) + abs($register_y - $y)}]
-        if {$own <= $limit} {
-          continue
-        }
-        set nearest ""
-        set nearest_distance $own
-        foreach other $members {
-          lassign $other other_net other_x other_y
-          if {$other_net eq $net || [dict get $counts [$other_net getName]] >= $capacity} {
-            continue
-          }
-          set distance [expr {abs($register_x - $other_x) + abs($register_y - $other_y)}]
-          if {$distance < $nearest_distance} {
-            set nearest $other_net
-            set nearest_distance $distance
-          }
-        }
-        if {$nearest eq "" || $nearest_distance > $own / 2} {
-          continue
-        }
-        $iterm disconnect
-        $iterm connect $nearest
-        dict incr counts [$nearest getName]
-        dict incr counts [$net getName] -1
-        incr moved
-      }
-    }
-  }
-  puts "clock leaves: $moved registers moved to a nearer leaf of their clock"
-}
+# the rule is flow/clock_leaves.tcl, which the top's tree stage uses with 40 um.
+source $::env(FLOW_DIR)/clock_leaves.tcl
 
 # the ECO rounds source this file too, on the routed tree
 if {![info exists ::env(ECO_SOURCE)]} {
-  move_far_registers 60 20
+  clock_leaves::move_far 60 20
   estimate_parasitics -placement
 }
 

@@ -3,6 +3,8 @@ import os
 import re
 import sys
 
+import odb
+
 import geometry
 import scan
 
@@ -364,6 +366,71 @@ def place_control(block, rows, middle, to_dbu):
     print(f"control: {len(central)} shared registers at x = {CONTROL_X} um")
 
 
+# supply via stacks
+# each M5 strap pair meets every rail of its net with a stack of vias down to the M2 rail (V2, V3 and V4, with M3
+# and M4 pads and an M3 patch for the pad's area), so at each pair an M4 pad stands on one track in 5.6 all up the
+# band. the band's middle carries about 1,450 signal nets across every cut from x = 210 to 290 um, and its global
+# route fills M4 and M6 to about 90% there: after the detailed route's 9th iteration 834 of 1,040 markers, and after
+# its 18th 628 of 1,152, lay within 0.5 um of a strap pair, at x = 212 to 266 um (run route-rdx_splitter-stacks).
+# between STACKS_WEST and STACKS_EAST each pair keeps the stacks of every other rail of its net, the next pair those
+# of the others, so that each rail is fed every 10.8 um there and each pair's column has half the pads. the west end,
+# whose clock port buffers draw the band's worst drop (run route-rdx_splitter-pins), and the east end, crossed by
+# under 900 nets, keep them all. the rails' own drop over 10.8 um is about 0.7 mV by hand (M1 and M2 in parallel,
+# 28 ohm/um, 1.7 uA/um).
+STACKS_WEST = 60.0
+STACKS_EAST = 380.0
+STRAP_OFFSET = 0.3
+STRAP_PITCH = 5.4
+
+
+def thin_supply_stacks(block, to_dbu):
+    core = block.getCoreArea()
+    row_height = block.getRows()[0].getSite().getHeight()
+    west = to_dbu(STACKS_WEST)
+    east = to_dbu(STACKS_EAST)
+    removed = 0
+    kept = 0
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            stacks = collections.defaultdict(list)
+            fills = collections.defaultdict(list)
+            for box in swire.getWires():
+                if not box.isVia():
+                    # pdngen's M3 patch on each stack, for the pad's minimum area
+                    if box.getWireShapeType() == "DRCFILL":
+                        fills[((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)].append(box)
+                    continue
+                via = box.getBlockVia() or box.getTechVia()
+                if (via.getBottomLayer().getName(), via.getTopLayer().getName()) not in \
+                        (("M2", "M3"), ("M3", "M4"), ("M4", "M5")):
+                    continue
+                stacks[tuple(box.getViaXY())].append(box)
+            for (x, y), boxes in stacks.items():
+                if len(boxes) != 3:
+                    sys.exit(f"floorplan: supply stack of {net.getName()} at ({x}, {y}) has {len(boxes)} vias, not 3")
+                if not west <= x <= east:
+                    kept += 1
+                    continue
+                strap = round((x - core.xMin() - to_dbu(STRAP_OFFSET)) / to_dbu(STRAP_PITCH))
+                rail = round((y - core.yMin()) / row_height) // 2
+                if (strap + rail) % 2:
+                    patches = fills.get((x, y), [])
+                    if len(patches) != 1:
+                        sys.exit(f"floorplan: supply stack of {net.getName()} at ({x}, {y}) has {len(patches)} M3 "
+                                 f"patches, not 1")
+                    for box in boxes + patches:
+                        odb.dbSBox_destroy(box)
+                    removed += 1
+                else:
+                    kept += 1
+    if not removed or not kept:
+        sys.exit(f"floorplan: supply stacks {removed} removed and {kept} kept")
+    print(f"supply: {removed} of {removed + kept} M2 to M5 via stacks removed between x = {STACKS_WEST} and "
+          f"{STACKS_EAST} um")
+
+
 # SPLITTER_ANCHORS names what stands anchored besides the link registers: "slices" adds the queues and the buffer,
 # "port" the west port registers. with the slices, global routing overflowed by 36,502 against 1,138 for the freely
 # placed band, and the west port anchored raised the busiest cut at global placement from 1,410 to 1,592 nets
@@ -374,6 +441,7 @@ def apply(block, to_dbu):
     north = rows.rows[-LINK_ROWS:]
     middle = rows.rows[-LINK_ROWS - QUEUE_ROWS:-LINK_ROWS]
     south = rows.rows[:-LINK_ROWS - QUEUE_ROWS]
+    thin_supply_stacks(block, to_dbu)
     link_places = place_links(block, rows, north)
     place_west_outputs(block, rows, to_dbu)
     if "slices" in anchors:

@@ -11,8 +11,9 @@ PDN := flow/pdn_partition.tcl
 
 # global routing with the splitter's own layer cuts
 GLOBAL_ROUTE_TCL := flow/global_route_splitter.tcl
+GLOBAL_ROUTE_INPUTS := flow/clock_leaves.tcl
 
-# link registers placed at their pins
+# link registers placed at their pins, and the supply's via stacks to M2 at every other rail in the band's middle
 FLOORPLAN_HOOK := flow/splitter_regions.py
 
 # the placer spreads the band by its congestion estimate too

@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). Every level's route stage stops below -50 ps of setup at global route; the splitter's, with its repeaters kept one site apart, reads -9.9 ps there (run route-rdx_splitter-kept). The detailed route runs to convergence and the ECO rounds run at every level. The splitter, whose detailed route takes longer than a working session, routes in chunks of 8 iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage has the same rule with a 60 um limit in its own copy (`flow/global_route_splitter.tcl`), which is to source the shared file once that stage is next rebuilt. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). Every level's route stage stops below -50 ps of setup at global route; the splitter's, with its repeaters kept one site apart, reads -9.9 ps there (run route-rdx_splitter-kept). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session (run route-rdx_splitter-stacks). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
 
 ## Contents
 
