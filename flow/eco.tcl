@@ -183,6 +183,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       set port_limit $::eco_port_limit
     }
     eco_clock::repair $::eco_launch_limit 10.0 2000 $port_limit
+    # and may delay port leaves that arrive early (::eco_early_port_limit, ps ahead of the mean)
+    if {[info exists ::eco_early_port_limit]} {
+      eco_clock::delay_early $::eco_early_port_limit
+    }
   }
 
   # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup

@@ -225,4 +225,53 @@ namespace eval eco_clock {
     }
     return $index
   }
+
+  # port registers whose leaf arrives, on average, more than limit ps ahead of the register mean at the slowest
+  # corner get a buffer ahead of their registers on that leaf, a round at a time, as the tree stage does
+  # (flow/cts.tcl). the top's reset synchronizer hangs on a chain of 14 buffers from the tree stage, 620.9 ps
+  # against a mean of 615.8 ps there, and its routed chain reached it at 551.7 ps against 626.0 ps, over sign-off's
+  # port skew (run route-fritzlar_rdx-leaves). leaves of launch taps keep their lead.
+  proc delay_early {limit {rounds 4}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set index 0
+    for {set round 0} {$round < $rounds} {incr round} {
+      set early [dict filter [port_clock::early_leaves $limit] script {net offset} {
+        expr {![string match clknet_launch_* $net]}
+      }]
+      if {![dict size $early]} {
+        break
+      }
+      dict for {name offset} $early {
+        set net [$block findNet $name]
+        set loads {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+            lassign [center [$iterm getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+          }
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_early_$index]
+        $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block clknet_early_$index]
+        $delayed setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        puts [format "early port leaf: %s at %.1f ps from the mean, %d registers, a buffer ahead of them" $name \
+          $offset [llength $loads]]
+        incr index
+      }
+    }
+    puts "early port leaf: $index buffers in $round rounds"
+    return $index
+  }
 }

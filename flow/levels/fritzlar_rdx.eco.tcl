@@ -17,3 +17,9 @@ set ::eco_launch_limit -110.0
 # out at -5.9 ps at FF after its routing, from u_group3's egress into the merge entries of queue 3 (run
 # route-fritzlar_rdx-spans)
 set ::eco_hold_margin 15.0
+
+# port leaves more than 25 ps ahead of the register mean get a buffer ahead of their registers, a round at a time
+# (flow/eco_clock.tcl, about 28 ps a buffer): the reset synchronizer's three registers came out of the routed tree
+# 74.3 ps ahead of the mean at SS, 73.4 at TT and 70.6 at FF, over sign-off's 50 ps port skew (run
+# route-fritzlar_rdx-leaves).
+set ::eco_early_port_limit 25.0
