@@ -23,3 +23,18 @@ set ::eco_hold_margin 15.0
 # 74.3 ps ahead of the mean at SS, 73.4 at TT and 70.6 at FF, over sign-off's 50 ps port skew (run
 # route-fritzlar_rdx-leaves).
 set ::eco_early_port_limit 25.0
+
+# slew repair with 25% of margin (flow/eco.tcl gives 10%). each round routes the whole top again, so that a net's
+# routed slew after the last round is not the one its repair saw: after both ECO stages three pins on the merge
+# chain read 328.5 to 341.5 ps against 320 ps at SS, among them u_merge.chain_data[1465], an AO21x1 driving 94 um
+# of wire (25.6 fF) from queue 1 to queue 2 (run route-fritzlar_rdx-leaves).
+if {[info commands ::rsz_repair_design] eq ""} {
+  rename ::repair_design ::rsz_repair_design
+  proc ::repair_design {args} {
+    set index [lsearch -exact $args -slew_margin]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] 25
+    }
+    uplevel 1 [list ::rsz_repair_design {*}$args]
+  }
+}
