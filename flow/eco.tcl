@@ -156,6 +156,11 @@ if {[info exists ::eco_held] && ($::eco_held eq "1" || $::env(ECO_TARGET) in $::
 # minutes; and its incremental global route after the repairs ran in FastRoute's maze routing for over 40 minutes
 # on one thread, with congestion allowed (run route-fritzlar_rdx-views).
 set full_route [expr {[info exists ::eco_full_route] && $::eco_full_route}]
+# the full route's global route takes 10 rounds of rerouting, or a level's own count (::eco_congestion_iterations)
+set congestion_iterations 10
+if {[info exists ::eco_congestion_iterations]} {
+  set congestion_iterations $::eco_congestion_iterations
+}
 
 # hold is repaired to 5 ps on the round's estimates, or to a level's own margin (::eco_hold_margin, ps)
 set hold_margin 5
@@ -245,7 +250,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
     }
     puts "eco: pass $pass, wires of $cleared more nets cleared, every net routed again"
-    global_route -allow_congestion -congestion_iterations 10 \
+    global_route -allow_congestion -congestion_iterations $congestion_iterations \
       -congestion_report_file [report_path]/$::env(ECO_TARGET).congestion.rpt
   } else {
     global_route -end_incremental

@@ -13,3 +13,11 @@ set ::eco_launch_limit 30.0
 # route's database, with placement parasitics, this moved link3_valid_reg from 587.1 to 498.9 ps against a mean of
 # about 512 ps.
 set ::eco_port_limit 40.0
+
+# each round routes the whole band again, global route included, with the band's 30 rounds of rerouting
+# (flow/global_route_splitter.tcl). routed incrementally, the first round's 5,395 changed nets (1,440 hold buffers
+# among its repairs) read 100,594 violations at the first iteration and 22,276 after the sixth, falling by about 500
+# an iteration, where the whole band had routed from its global route to none in 17 iterations and 39 min 30 s
+# (run route-rdx_splitter-stacks).
+set ::eco_full_route 1
+set ::eco_congestion_iterations 30
