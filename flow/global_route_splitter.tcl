@@ -61,8 +61,17 @@ if {[info commands ::grt_global_route] eq ""} {
 # the rule is flow/clock_leaves.tcl, which the top's tree stage uses with 40 um.
 source $::env(FLOW_DIR)/clock_leaves.tcl
 
+# supply stacks put back where the placed band's drop needs them (flow/supply_stacks.tcl): on the routed band with
+# every other stack, sign-off read 0.69% on VDD and 0.83% on VSS against 0.6%. this stage's solve, with the
+# placement's power (47.7 mW, where sign-off's workload gave 37.1 mW) and the kit's via resistances, read 0.84% and
+# 0.67% there; to a target of 0.40% it restored 328 of the 4,230 stacks, 10 to 40 in each 20 um of the band, and
+# left 0.43% and 0.41% (scratch, run route-rdx_splitter-stacks).
+source $::env(FLOW_DIR)/via_resistance.tcl
+source $::env(FLOW_DIR)/supply_stacks.tcl
+
 # the ECO rounds source this file too, on the routed tree
 if {![info exists ::env(ECO_SOURCE)]} {
+  supply_stacks::restore 0.40 0.7 5
   clock_leaves::move_far 60 20
   estimate_parasitics -placement
 }

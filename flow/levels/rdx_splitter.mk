@@ -11,7 +11,7 @@ PDN := flow/pdn_partition.tcl
 
 # global routing with the splitter's own layer cuts
 GLOBAL_ROUTE_TCL := flow/global_route_splitter.tcl
-GLOBAL_ROUTE_INPUTS := flow/clock_leaves.tcl
+GLOBAL_ROUTE_INPUTS := flow/clock_leaves.tcl flow/supply_stacks.tcl flow/via_resistance.tcl
 
 # link registers placed at their pins, and the supply's via stacks to M2 at every other rail in the band's middle
 FLOORPLAN_HOOK := flow/splitter_regions.py
