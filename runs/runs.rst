@@ -358,3 +358,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 921 after 10 iterations, 220 after 16; chunks: 1,040, about 568, 1,152; the fourth starting at 1,580
      - 
+   * - route-rdx_splitter-stacks
+     - 0270786, 11963e0; stacks put back by the drop in scratch
+     - rdx_splitter (every other supply stack in the band's middle)
+     - detailed route; sign-off's layout checks on it in scratch; ECO rounds started
+     - -157.7 routed before ECO; -64.3 at global route (-49.1 with stacks put back, scratch); -13.6 at the tree stage
+     - -25,660.7 routed
+     - -50.1 at SS, -72.2 at FF (routed)
+     - 0
+     - 0 after 17 iterations (39 min 30 s)
+     - 9,301 (tree stage)
+   * - route-fritzlar_rdx-leaves
+     - 1529638, 9cd7a23
+     - fritzlar_rdx (splitter views from its kept tree's tree stage)
+     - final; sign-off's timing checks in scratch
+     - -5.7 (final, SS); -124.1 routed before ECO; -3.8 at global route
+     - -8.7 (final)
+     - +12.0 at FF, +35.1 at SS (final)
+     - 0
+     - 0
+     - 

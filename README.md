@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad); the splitter with that change has not yet been routed to a database: its detailed route stalled at 8 violations after 41 iterations beside columns of abutting repeaters, which also put its global-route setup at -108.3 ps; with the repeaters one site apart its global route reads -9.9 ps, and its route stage was started again on that (runs route-rdx_splitter-west, route-rdx_splitter-kept). The top has not been rebuilt on a final splitter; on the splitter's tree-stage views, with a faster trunk and launch-clock taps in its ECO rounds, it passes setup (+10.2 ps) and hold (+4.9 ps at FF) in its final stage (runs route-fritzlar_rdx-east, route-fritzlar_rdx-kept, route-fritzlar_rdx-spans). The group, rebuilt on the current flow, gave a final database identical to its signed-off one (run route-rdx_splitter-kept). `make signoff` has run to its end once (run make-signoff): every level is rebuilt as far as its inputs changed, routed to GDS and given a whole `signoff` run. The group gives SIGNOFF PASS (28 checks). The splitter fails sign-off with the figures of run route-rdx_splitter-pass: its detailed route was ended after 12 iterations at 339 violations and its ECO rounds were held, so routing, DRC, LVS (48 shorts), setup (-224.4 ps), hold (-41.4 ps at FF), slew and clock-pin slew fail. A splitter with its M6 pin pairs at twice the pitch routed to 12 violations and halved the setup miss, but failed IR drop and port skew and gave the top a view it could not balance; it was not kept (run route-rdx_splitter-pins). The top, built on the splitter's final views, routes with no violation and passes LVS and hold; it fails on setup (-103.0 ps on west_valid into the splitter, -31.6 ps at an east output), port skew (73.2 ps), two slew pins, the splitter's DRC markers, levels, and IR drop, where sign-off draws each partition's current at one node (5.55%; 0.82% with the current along the partitions' pins, own check `tests/ir`). Flat timing fails with the splitter and at the top's merge entries (-24.3 ps hold at SS). Every open item stands in signoff/pending with its figure, keyed by sign-off item, so that the splitter's whole run now reads SIGNOFF OPEN (21 passed, run make-signoff).
+The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad). The splitter with that change now routes: its detailed route had stalled for several sessions, and four in five of the router's markers lay within 0.5 um of an M5 strap pair, whose via stacks down to every M2 rail put an M4 pad on one track in 5.6 across the band's busiest crossing. With every other stack in the band's middle the route stage reaches 0 violations after 17 iterations (39 min 30 s), and sign-off's routing, LVS, grid and DRC pass on it, but its IR drop read 0.69% on VDD and 0.83% on VSS against 0.6%; the route stage now puts back the stacks beside the pins that its own grid solve finds over 0.40% (948 of 4,230), and that route reached 0 violations after 22 iterations, with IR at 0.58% and 0.55% and one routing marker left (scratch; run route-rdx_splitter-stacks). The splitter's ECO rounds, its final stage and its sign-off have not run to their end on the current netlist: routed incrementally they did not converge, and each round now routes the whole band again. The top has not been rebuilt on a final splitter; on the splitter's tree-stage views, with its clock leaves split, its final stage reads -5.7 ps setup at SS and +12.0 ps hold at FF, and sign-off's timing checks there pass clock-pin slew and fail port skew at the reset synchronizer (74.3 ps), which the ECO now delays, and 3 slew pins, which its ECO now repairs with more margin (run route-fritzlar_rdx-leaves). The group's ECO stages, run again on the current scripts, gave its signed-off final database unchanged. `make signoff` has run to its end once (run make-signoff): the group gives SIGNOFF PASS (28 checks); the splitter and the top failed there, and their open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
 
@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). Every level's route stage stops below -50 ps of setup at global route; the splitter's, with its repeaters kept one site apart, reads -9.9 ps there (run route-rdx_splitter-kept). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session (run route-rdx_splitter-stacks). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). Every level's route stage stops below -50 ps of setup at global route; the splitter's, with its repeaters kept one site apart, reads -9.9 ps there (run route-rdx_splitter-kept). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
 
 ## Contents
 
@@ -74,9 +74,9 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter with the distribution register under each group (44,036 cells) is not yet through its detailed route. With the west port leaves kept up to 45 ps ahead of the mean (run route-rdx_splitter-west), the route stage's detailed route read 1,711 violations after 6 iterations, 97 after 17 and 8 after 41, and stalled there: the 8 are shorts and spacing against the supply's via stacks at x = 222 to 240 um, where cells fill 64% of the area (90 repeaters of the global-route stage's repairs among them), and the iterations after the 41st took over 30 minutes each, so the run was stopped after 43 without a routed database (run route-rdx_splitter-kept). The same columns of abutting repeaters made the global router detour the crossing bus (a 51.8 um net given 319.8 um of guides) and put setup at -108.3 ps, against +30.6 ps on placement parasitics. With the repeaters kept one site apart at each legalization of that stage, a scratch global route reads -9.9 ps with no overflow; this is committed (4100ab6), the splitter's setup gate is back at the standard -50 ps, and the route stage was started again on it: 921 violations after 10 iterations, 220 after 16, all at x = 210 to 270 um on the band's busiest crossing (run route-rdx_splitter-chunks). It now routes in saved chunks of 8 iterations: 1,040, about 568 and 1,152 after the first three, a route started on a saved database finding more violations than the saved one ended with (1,580 at the fourth chunk's first iteration), so the chunks do not yet help this band; its detailed route has not been seen to converge. The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers. Five anchorings, placement padding of all cells (273 of global-route overflow), a tree with smaller clusters (-153.9 ps at global route), the west end spread (973 of overflow), the west port registers anchored one register apart (GRT-0229), registers re-leafed at the tree stage (-110.9 ps) and the tree builder's clustering unbalance ratio at 0.8 and 0.95 (port skew 47.5 and 48.2 ps, but -150.9 and -329.7 ps at global route) were tried and not kept (runs route-rdx_splitter-west, route-rdx_splitter-kept).
+- The splitter with the distribution register under each group (44,036 cells) routes, but has no final database on the committed flow. Its earlier detailed routes stalled (8 violations after 41 iterations, run route-rdx_splitter-kept; 1,152 after 18, run route-rdx_splitter-chunks) at the M5 strap pairs' via stacks on the band's busiest crossing (about 1,450 nets across each cut from x = 210 to 290 um, M4 and M6 about 90% used at global route). With every other stack in the band's middle it routed to 0 violations after 17 iterations, and sign-off's routing, LVS, grid and DRC (43 of 215 windows) passed on it without ECO, while IR drop failed (0.69% VDD, 0.83% VSS). With stacks put back by the stage's own grid solve (948 of 4,230; committed in 7e61193, the route run in scratch at 6 threads) it routed to 0 after 22 iterations, IR passes at 0.58% and 0.55% with 0.02% of margin, and sign-off's checker finds one Corner_Spacing marker on M3 that the router did not count. The routed band reads -157.7 ps setup at SS and -72.2 ps hold at FF before ECO: BUFx2 fanout chains of up to 24 loads from the distribution selects, and the distribution copies' gated clock 171 ps after the west buffer's entries at FF. The ECO rounds did not converge when routed incrementally (22,276 violations after 6 iterations) and, routed whole, read 816 after 14 iterations when stopped at the session's end (run route-rdx_splitter-stacks). The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers; the anchorings and other placements tried before are in runs route-rdx_splitter-copies, route-rdx_splitter-west and route-rdx_splitter-kept.
 - Port skew of the splitter: on the kept tree link3_valid_reg is clocked 74.8 ps after the register mean at SS and 51.9 ps at FF, over the 50 ps limit. The ECO rounds now give a late port register (more than 40 ps after the mean), and a register that launches a setup miss more than 30 ps after the mean, a clock tap nearer the mean (`flow/eco_clock.tcl`, `flow/levels/rdx_splitter.eco.tcl`); on the global route's database with placement parasitics this moved link3_valid_reg from 587.1 to 498.9 ps against a mean of about 512 ps (scratch). It has not yet run on a routed database. The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
-- The top with a trunk of BUFx24 every 100 um (its register mean 634.0 ps at SS for 849.4) and the ECO's launch-clock taps, routed on the splitter's kept tree-stage views, passes setup at +10.2 ps and hold at +4.9 ps at FF in its final stage, with 3 slew pins over 320 ps on the merge chain; sign-off's timing checks on it failed port skew (55.0 ps at SS) and clock-pin slew (204.3 ps at TT) at one east-gate leaf that spanned 222 um of the east column, which the tree stage now splits (port skew 19.9 ps at SS at the tree stage; run route-fritzlar_rdx-spans). It is still to be rebuilt on the splitter's final views.
+- The top with a trunk of BUFx24 every 100 um and the ECO's launch-clock taps, on the splitter's tree-stage views, with its clock leaves split at the tree stage: final -5.7 ps setup at SS (2 endpoints on the merge chain into the east registers), +12.0 ps hold at FF. Sign-off's timing checks on it pass clock-pin slew (204.3 ps at TT before the split) and fail port skew only at the reset synchronizer (74.3 ps ahead of the mean at SS, on a 14-buffer chain that the tree stage estimated at +5.1 ps), and 3 slew pins on the merge chain up to 341.5 ps; the ECO now delays early port leaves (9.1 ps at SS and 31.7 ps at FF in a scratch session) and repairs slew with 25% of margin, neither yet run in an ECO stage (run route-fritzlar_rdx-leaves). It is still to be rebuilt on the splitter's final views.
 - The top, routed again on the splitter's kept tree-stage views before that, repeats run route-fritzlar_rdx-east within 4 ps: +7.9 ps at global route, -155.3 ps routed before its ECO rounds and -42.8 ps after them, hold +2.9 ps at FF, no router violation (run route-fritzlar_rdx-kept). The miss is on the merge chain into the east registers, and it is the 5% derate on the unshared parts of the launch and capture clock paths (about 900 ps each, parting after the tenth trunk buffer), not an offset from the mean: at sign-off's midway measure no capturing register of a miss is more than 30 ps ahead of the mean, and no launching one 30 ps after it. Its cause is the tree's structure, where the top's registers are delayed by long chains after the trunk to meet the partitions' insertion. The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
