@@ -72,6 +72,18 @@ namespace eval eco_clock {
   # a limit of zero or more brings a late register to the mean. a negative limit is useful skew: every launching
   # register of a setup miss later than that many ps ahead of the mean is brought to it, where its inputs have the
   # setup slack to give.
+  # the first number from index on whose buffer and net names are free: a second ECO round finds the first round's
+  # clkbuf_launch_0_0 and clknet_early_0 taken, and odb::dbInst_create gives no instance for a name in use (the
+  # top's second round stopped there)
+  proc free_number {kind index suffix} {
+    set block [ord::get_db_block]
+    while {[$block findInst clkbuf_${kind}_${index}${suffix}] ne "NULL"
+           || [$block findNet clknet_${kind}_${index}${suffix}] ne "NULL"} {
+      incr index
+    }
+    return $index
+  }
+
   proc repair {limit margin paths {port_limit ""}} {
     variable buffer_delay
     variable wire_delay
@@ -110,6 +122,7 @@ namespace eval eco_clock {
     }
 
     set index 0
+    set number 0
     set late 0
     set left {}
     dict for {name entry} $launches {
@@ -177,11 +190,12 @@ namespace eval eco_clock {
       }
       set input $net
       set part 0
+      set number [free_number launch $number _0]
       foreach place $places {
-        set buffer [odb::dbInst_create $block $master clkbuf_launch_${index}_$part]
+        set buffer [odb::dbInst_create $block $master clkbuf_launch_${number}_$part]
         $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block clknet_launch_${index}_$part]
+        set output [odb::dbNet_create $block clknet_launch_${number}_$part]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output
@@ -195,6 +209,7 @@ namespace eval eco_clock {
       puts [format "launch clock: %s (%s) at %.1f ps, tapped at %s through %d buffers for about %.1f ps" \
         $name $reason $own [$net getName] $part $estimate]
       incr index
+      incr number
     }
     puts "launch clock: $late late registers of [dict size $launches] launching setup misses or at the ports,\
       $index given a tap"
@@ -235,6 +250,7 @@ namespace eval eco_clock {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     set index 0
+    set number 0
     for {set round 0} {$round < $rounds} {incr round} {
       set early [dict filter [port_clock::early_leaves $limit] script {net offset} {
         expr {![string match clknet_launch_* $net]}
@@ -255,10 +271,11 @@ namespace eval eco_clock {
             incr y $load_y
           }
         }
-        set buffer [odb::dbInst_create $block $master clkbuf_early_$index]
+        set number [free_number early $number ""]
+        set buffer [odb::dbInst_create $block $master clkbuf_early_$number]
         $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block clknet_early_$index]
+        set delayed [odb::dbNet_create $block clknet_early_$number]
         $delayed setSigType CLOCK
         foreach iterm $loads {
           $iterm disconnect
@@ -269,6 +286,7 @@ namespace eval eco_clock {
         puts [format "early port leaf: %s at %.1f ps from the mean, %d registers, a buffer ahead of them" $name \
           $offset [llength $loads]]
         incr index
+        incr number
       }
     }
     puts "early port leaf: $index buffers in $round rounds"
