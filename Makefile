@@ -45,6 +45,9 @@ MACRO_LIBS_FF := $(FAST_MACRO_LIBS)
 MACRO_LIBS_TT := $(foreach macro,$(MACROS),$(call MACRO_LIB,$(macro))) $(call PARTITION_LIBS,TT)
 export LIBS := $(CELL_LIBS_SS)
 
+# a level's own wire values before routing, read by flow/wire_rc.tcl when the file exists
+LEVEL_WIRE_RC := $(wildcard flow/levels/$(LEVEL).wire_rc.tcl)
+
 FLOW_SCRIPTS := flow/load.tcl flow/report.tcl flow/settings.mk flow/levels/$(LEVEL).mk
 PHYSICAL := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 TIMING := $(LIBS) $(MACRO_LIBS) $(SDC_FUNC)
@@ -124,7 +127,7 @@ $(OUT)/views/$(LEVEL).$(1).lib: $(VIEW_INPUTS) $(CELL_LIBS_$(1)) FORCE
 	mkdir -p $(OUT)/views
 	LIBS="$(CELL_LIBS_$(1))" CORNER=$(1) $(VIEW_SOURCE) \
 	$(STAMP) $(OUT)/views/$(1).stamp --log $(OUT)/logs/4_views_$(1).log --outputs $$@ \
-	  --inputs $(VIEW_INPUTS) flow/views.tcl flow/wire_rc.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(1)) $(MACRO_LIBS) $(SDC_FUNC) \
+	  --inputs $(VIEW_INPUTS) flow/views.tcl flow/wire_rc.tcl $(LEVEL_WIRE_RC) $(FLOW_SCRIPTS) $(CELL_LIBS_$(1)) $(MACRO_LIBS) $(SDC_FUNC) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/views.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
@@ -203,7 +206,7 @@ LIBS="$(CELL_LIBS_$(4))" MACRO_LIBS="$(MACRO_LIBS_$(4))" REPORT_STAGE=$(1)_$(COR
 	REPORT_DATABASE=$(2) REPORT_PARASITICS=$(3) \
 	$(STAMP) $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).stamp --log $(OUT)/logs/$(1)_$(CORNER_NAME_$(4)).log \
 	  --outputs $(OUT)/reports/$(1)_$(CORNER_NAME_$(4)).summary.txt \
-	  --inputs $(OUT)/$(2) flow/corner_report.tcl flow/wire_rc.tcl $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS_$(4)) $(SDC_FUNC) \
+	  --inputs $(OUT)/$(2) flow/corner_report.tcl flow/wire_rc.tcl $(LEVEL_WIRE_RC) $(FLOW_SCRIPTS) $(CELL_LIBS_$(4)) $(MACRO_LIBS_$(4)) $(SDC_FUNC) \
 	  --values $(3) $(4) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/corner_report.tcl
 endef
@@ -216,7 +219,7 @@ export GLOBAL_ROUTE_TCL
 $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" \
 	$(STAMP) $(OUT)/4_cts.stamp --log $(OUT)/logs/4_cts.log --outputs $@ \
-	  --inputs $< $(CTS_SCRIPT) $(CTS_INPUTS) flow/wire_rc.tcl flow/port_clock.tcl $(FLOW_SCRIPTS) $(TIMING) $(CELL_LIBS_FF) \
+	  --inputs $< $(CTS_SCRIPT) $(CTS_INPUTS) flow/wire_rc.tcl $(LEVEL_WIRE_RC) flow/port_clock.tcl $(FLOW_SCRIPTS) $(TIMING) $(CELL_LIBS_FF) \
 	  $(if $(PORT_INPUT_LEAD)$(CLOCK_MAX_WIRE),--values "input lead: $(PORT_INPUT_LEAD)" "clock wire: $(CLOCK_MAX_WIRE)") \
 	  -- $(OPENROAD) -no_init -no_splash -exit $(CTS_SCRIPT)
 	$(call corner_report,cts,4_cts.odb,placement,SS)
@@ -226,7 +229,7 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
 # without the global route
 $(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb FORCE
 	$(STAMP) $(OUT)/5_1_global_route.stamp --log $(OUT)/logs/5_1_global_route.log --outputs $@ \
-	  --inputs $< flow/global_route.tcl flow/wire_rc.tcl $(GLOBAL_ROUTE_TCL) $(GLOBAL_ROUTE_INPUTS) $(FLOW_SCRIPTS) $(TIMING) \
+	  --inputs $< flow/global_route.tcl flow/wire_rc.tcl $(LEVEL_WIRE_RC) $(GLOBAL_ROUTE_TCL) $(GLOBAL_ROUTE_INPUTS) $(FLOW_SCRIPTS) $(TIMING) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl
 
 # a level with flow/levels/LEVEL.route.tcl routes in chunks of iterations, each saved (flow/route_chunks.tcl)

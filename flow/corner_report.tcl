@@ -20,6 +20,7 @@ if {$::env(REPORT_PARASITICS) eq "extracted"} {
   # the wire rc that the tree and the repairs use, matched to extraction. the platform's M5 values on the clock read
   # the splitter's tree up to 100 ps worse than the stage that built it (run route-rdx_splitter-gate).
   source $::env(FLOW_DIR)/wire_rc.tcl
+  routed_clock_wire_rc
   estimate_parasitics -placement
 }
 

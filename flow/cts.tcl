@@ -252,6 +252,13 @@ detailed_placement
 estimate_parasitics -placement
 port_clock::report [report_path]/cts_port_clock.txt
 
+# the repairs time the tree on the level's routed clock wire values, where it has its own (flow/wire_rc.tcl)
+if {[info exists ::routed_clock_wire_rc]} {
+  routed_clock_wire_rc
+  estimate_parasitics -placement
+  port_clock::report [report_path]/cts_port_clock_routed.txt
+}
+
 # the scan enable is held by case analysis for timing, so repair_design left its tree to the placement estimate.
 # freed here, its tree and every other net are repaired for slew with margin, on the wire rc that matches
 # extraction. sign-off found 46 pins of that tree over the slew limit at SS (run signoff-rdx_group).

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 load_stage $::env(OUT)/4_cts.odb
 source $::env(FLOW_DIR)/wire_rc.tcl
+routed_clock_wire_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -34,6 +34,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   source $::env(FLOW_DIR)/wire_rc.tcl
+  routed_clock_wire_rc
   estimate_parasitics -placement
 } else {
   read_sdc $view_sdc
