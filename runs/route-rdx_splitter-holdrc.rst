@@ -139,3 +139,47 @@ needed 1,563 hold buffers.
 
 Routed setup on the new route is bound, as before, by ``g_group[0].distribution_select[10]_reg`` into the word
 queue's entries (-166.2 ps, then -140.4 ps), through the select's fanout buffers.
+
+Sign-off's checks on the route stage's database
+-----------------------------------------------
+
+After fill and stream in a scratch folder (``flow/final.tcl`` and ``flow/stream.py`` on ``5_route.odb``, no ECO),
+``signoff run`` with a scratch copy of ``signoff/rdx_splitter.toml`` naming those files, ``--only
+placement,grid,routing,antenna,power,ir,drc,lvs,timing``:
+
+::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1100 pins over; worst _53491_/A 0.4876 ns (at most 0.32), link1_data[11]_reg/D 0.4778 ns (at most 0.32)
+    FAIL  slack        22 of 30 items passed
+            fail setup/func/SS: -0.16617 ns (at least 0), g_group[0].distribution_select[10]_reg/QN to g_group[0].u_word_queue.g_entry[1].word[72]_reg/D; 812 of 27354 endpoints miss, by 24.54 ns in all
+            fail output_setup/func/SS: -0.033193 ns (at least 0), u_west_buffer.entries[2287]_reg/QN to scan_out[1]; 1 of 1096 endpoints miss
+            fail hold/func/FF: -0.071151 ns (at least 0), u_west_buffer.entries[3939]_reg/QN to g_group[1].distribution_data[279]_reg/D; 170 of 27354 endpoints miss, by 1.934 ns in all
+    PASS  power        3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 43 of the die's 215 windows; --seed draws others
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 0.64286 % (at most 0.6), 4.5 mV at clkbuf_port_2 (9.99, 37.8)
+    FAIL  clocks       5 of 10 items passed
+            fail port_skew/func/SS/clk: 0.12645 ns (at most 0.05), port_data[256]_reg/CLK at 0.7227, mean 0.5963; 781 of 1620 port registers over
+            fail slew/func/TT: 105.03 ps (at most 60), u_west_buffer.g_head_slice[3].head_select_entry_n[4]_reg/CLK; 139 of 13660 pins over
+            fail port_skew/func/FF/clk: 0.077864 ns (at most 0.05), port_data[256]_reg/CLK at 0.4456, mean 0.3678; 322 of 1620 port registers over
+    figures: die_area_um2=17135 core_area_um2=16058 cell_area_um2=9507.8 wire_length_um=7.6268e+05 power_mw=37.359 period_ns=1 setup_slack_ns=-0.16617 hold_slack_ns=-0.071151
+
+Hold at TT: -58.4 ps, 27 endpoints; at SS: -36.8 ps, 6 endpoints. The routing check now passes (one Corner_Spacing
+marker on the route of run route-rdx_splitter-stacks). The IR drop on VSS rose from 0.55% with the tree stage's
+4,253 hold buffers (3,035 before), at the west end, where every stack is kept. Slew, clock-pin slew, hold and setup
+are what the ECO rounds repair.
+
+Port skew
+---------
+
+The tree stage's own port-clock report already read 94.9 ps at SS at ``port_data[256]_reg`` on the group's values
+(``reports/cts_port_clock.txt``), and 90.7 ps on the band's routed values after the port-leaf balance. With that
+balance itself timed on the routed values (a scratch change that switches the values right after the tree is built,
+tree stage only, in the second worktree) it read 89.6 ps at SS and 53.7 ps at FF: the balance delays early port
+leaves and leaves late ones, so the late west port leaves are the cause, not the wire values. Not kept.

@@ -378,3 +378,33 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - route-rdx_splitter-holdrc, committed flow
+     - 7894934
+     - rdx_splitter (stacks put back by the drop)
+     - detailed route; first ECO round stopped at 1,094 violations after 16 iterations
+     - -147.5 routed before ECO; -41.4 on the first ECO round's estimate; -49.1 at global route
+     - -29,642.9 routed
+     - -71.6 at SS, -93.8 at FF (routed); 1,240 endpoints under 0 at FF
+     - 0
+     - 0 after 22 iterations (43 min 38 s)
+     - 9,301 (tree stage)
+   * - route-rdx_splitter-holdrc
+     - dd00a01
+     - rdx_splitter (tree repairs on the band's routed clock wire values)
+     - detailed route; sign-off's layout checks on it in scratch
+     - -166.2 routed before ECO; -76.3 at global route; -69.3 at the tree stage
+     - -24,572.2 routed
+     - -36.8 at SS, -71.2 at FF (routed); 424 endpoints under 0 at FF
+     - 0
+     - 0 after 30 iterations (49 min 45 s)
+     - 9,507.8 (routed)
+   * - route-fritzlar_rdx-early
+     - 91793b9, c6fef08, 9abca54, 87f6ef2
+     - fritzlar_rdx (splitter views from its kept tree's tree stage)
+     - final; sign-off's timing, electrical and clock checks in scratch
+     - -38.1 (final, SS) without weak repeaters in the ECO's slew repair, -24.6 after its first ECO stage; -75.1 with them
+     - -46.9 (final)
+     - +7.4 at FF, +23.7 at SS (final)
+     - 0
+     - 0
+     - 

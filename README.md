@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad). The splitter with that change now routes: its detailed route had stalled for several sessions, and four in five of the router's markers lay within 0.5 um of an M5 strap pair, whose via stacks down to every M2 rail put an M4 pad on one track in 5.6 across the band's busiest crossing. With every other stack in the band's middle the route stage reaches 0 violations after 17 iterations (39 min 30 s), and sign-off's routing, LVS, grid and DRC pass on it, but its IR drop read 0.69% on VDD and 0.83% on VSS against 0.6%; the route stage now puts back the stacks beside the pins that its own grid solve finds over 0.40% (948 of 4,230), and that route reached 0 violations after 22 iterations, with IR at 0.58% and 0.55% and one routing marker left (scratch; run route-rdx_splitter-stacks). The splitter's ECO rounds, its final stage and its sign-off have not run to their end on the current netlist: routed incrementally they did not converge, and each round now routes the whole band again. The top has not been rebuilt on a final splitter; on the splitter's tree-stage views, with its clock leaves split, its final stage reads -5.7 ps setup at SS and +12.0 ps hold at FF, and sign-off's timing checks there pass clock-pin slew and fail port skew at the reset synchronizer (74.3 ps), which the ECO now delays, and 3 slew pins, which its ECO now repairs with more margin (run route-fritzlar_rdx-leaves). The group's ECO stages, run again on the current scripts, gave its signed-off final database unchanged. `make signoff` has run to its end once (run make-signoff): the group gives SIGNOFF PASS (28 checks); the splitter and the top failed there, and their open items stand in signoff/pending with their figures.
+The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad). The splitter with that change now routes in its route stage, to 0 violations after 30 iterations, with every other supply stack in the band's middle and stacks put back where the stage's own grid solve finds the drop over 0.40% (runs route-rdx_splitter-stacks, route-rdx_splitter-holdrc). Its routed hold misses came from the clock estimate: the group's wire values read the band's routed clock 81.3 ps early with a spread of 28.7 ps, so the tree stage repaired hold on delays that routing does not give, and the first ECO round needed 1,563 hold buffers, whose reroute of the band had 1,094 violations left after 16 iterations when it was stopped. The tree stage's repairs now time the clock on the band's own routed values; routed hold misses at FF fell from 1,240 endpoints (-93.8 ps) to 424 (-71.2 ps). On that route after fill, without ECO, sign-off's placement, grid, routing, LVS, DRC (43 of 215 windows) and power checks pass, and IR (0.643% on VSS at the west end's clock port buffers), setup (-166.2 ps), hold, slew, clock-pin slew and port skew (126.5 ps at SS) fail (scratch, run route-rdx_splitter-holdrc). The splitter's ECO rounds, its final stage and its sign-off have not run to their end on the current netlist. The top has not been rebuilt on a final splitter; on the splitter's tree-stage views its ECO's early port-leaf delay makes port skew pass at every corner, output setup passes, setup read -75.1 ps from weak repeaters that its slew repair put on the merge chain and -38.1 ps without them (2 endpoints on the merge chain), no slew pin is left, and port skew misses by 1.8 ps at one register (run route-fritzlar_rdx-early). The group's ECO stages, run again on the current scripts, gave its signed-off final database unchanged. `make signoff` has run to its end once (run make-signoff): the group gives SIGNOFF PASS (28 checks); the splitter and the top failed there, and their open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
 
@@ -74,9 +74,9 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter with the distribution register under each group (44,036 cells) routes, but has no final database on the committed flow. Its earlier detailed routes stalled (8 violations after 41 iterations, run route-rdx_splitter-kept; 1,152 after 18, run route-rdx_splitter-chunks) at the M5 strap pairs' via stacks on the band's busiest crossing (about 1,450 nets across each cut from x = 210 to 290 um, M4 and M6 about 90% used at global route). With every other stack in the band's middle it routed to 0 violations after 17 iterations, and sign-off's routing, LVS, grid and DRC (43 of 215 windows) passed on it without ECO, while IR drop failed (0.69% VDD, 0.83% VSS). With stacks put back by the stage's own grid solve (948 of 4,230; committed in 7e61193, the route run in scratch at 6 threads) it routed to 0 after 22 iterations, IR passes at 0.58% and 0.55% with 0.02% of margin, and sign-off's checker finds one Corner_Spacing marker on M3 that the router did not count. The routed band reads -157.7 ps setup at SS and -72.2 ps hold at FF before ECO: BUFx2 fanout chains of up to 24 loads from the distribution selects, and the distribution copies' gated clock 171 ps after the west buffer's entries at FF. The ECO rounds did not converge when routed incrementally (22,276 violations after 6 iterations) and, routed whole, read 816 after 14 iterations when stopped at the session's end (run route-rdx_splitter-stacks). The west buffer takes the west half of the band by its area, so the queues of groups 0 and 1 lie 100 to 190 um east of their link registers; the anchorings and other placements tried before are in runs route-rdx_splitter-copies, route-rdx_splitter-west and route-rdx_splitter-kept.
-- Port skew of the splitter: on the kept tree link3_valid_reg is clocked 74.8 ps after the register mean at SS and 51.9 ps at FF, over the 50 ps limit. The ECO rounds now give a late port register (more than 40 ps after the mean), and a register that launches a setup miss more than 30 ps after the mean, a clock tap nearer the mean (`flow/eco_clock.tcl`, `flow/levels/rdx_splitter.eco.tcl`); on the global route's database with placement parasitics this moved link3_valid_reg from 587.1 to 498.9 ps against a mean of about 512 ps (scratch). It has not yet run on a routed database. The sign-off figures of signoff/pending for the splitter are those of the netlist before the distribution copies (run make-signoff).
-- The top with a trunk of BUFx24 every 100 um and the ECO's launch-clock taps, on the splitter's tree-stage views, with its clock leaves split at the tree stage: final -5.7 ps setup at SS (2 endpoints on the merge chain into the east registers), +12.0 ps hold at FF. Sign-off's timing checks on it pass clock-pin slew (204.3 ps at TT before the split) and fail port skew only at the reset synchronizer (74.3 ps ahead of the mean at SS, on a 14-buffer chain that the tree stage estimated at +5.1 ps), and 3 slew pins on the merge chain up to 341.5 ps; the ECO now delays early port leaves (9.1 ps at SS and 31.7 ps at FF in a scratch session) and repairs slew with 25% of margin, neither yet run in an ECO stage (run route-fritzlar_rdx-leaves). It is still to be rebuilt on the splitter's final views.
+- The splitter with the distribution register under each group (44,036 cells) routes, but has no final database on the committed flow. Its route stage reaches 0 violations after 30 iterations (49 min 45 s on 8 threads) since every other supply stack in the band's middle was removed (the stacks' M4 pads had bound the band's busiest crossing, run route-rdx_splitter-stacks) and the tree stage's repairs time the clock on the band's routed wire values (run route-rdx_splitter-holdrc). Routed before ECO it reads -166.2 ps setup at SS (the distribution selects' BUFx2 fanout chains of up to 24 loads into the word queues), hold -71.2 ps at FF (group 1's distribution copy clocked 185 ps after the west buffer's entries), 1,100 slew pins and 139 clock pins over their limits, port skew 126.5 ps at SS (781 of 1,620 port registers over; the tree stage already read 94.9 ps, since it delays early port leaves and leaves late ones) and IR 0.643% on VSS at the clock port buffers of the west end. The ECO rounds repair these on the routed database; on the route before, the first round's reroute of the whole band (1,563 hold buffers) had not converged after 16 iterations of about 18 minutes each on little over one core, and an incremental reroute had not either.
+- Port skew of the splitter: see above; the ECO rounds give a late port register (more than 40 ps after the mean) a clock tap nearer the mean one register at a time (`flow/eco_clock.tcl`, `flow/levels/rdx_splitter.eco.tcl`), which does not scale to the 781 registers over at SS. The tree stage's balance of late port leaves is the open cause.
+- The top with a trunk of BUFx24 every 100 um, split clock leaves and the ECO's launch-clock taps, on the splitter's tree-stage views: with the ECO's early port-leaf delay port skew passes at every corner and output setup passes; setup read -75.1 ps at SS from BUFx2 and BUFx3 repeaters that the ECO's slew repair put on the merge chain's routed wires, judged without their wires; without them the final reads -38.1 ps (2 endpoints; -24.6 ps after the first ECO stage), no slew pin is left, and port skew is 51.8 ps at SS at east_ready_reg alone (run route-fritzlar_rdx-early). The merge chain carries about 900 ps of data across the four merge queues, so the top's routed setup moves by 30 ps or more between runs of the same flow. It is still to be rebuilt on the splitter's final views.
 - The top, routed again on the splitter's kept tree-stage views before that, repeats run route-fritzlar_rdx-east within 4 ps: +7.9 ps at global route, -155.3 ps routed before its ECO rounds and -42.8 ps after them, hold +2.9 ps at FF, no router violation (run route-fritzlar_rdx-kept). The miss is on the merge chain into the east registers, and it is the 5% derate on the unshared parts of the launch and capture clock paths (about 900 ps each, parting after the tenth trunk buffer), not an offset from the mean: at sign-off's midway measure no capturing register of a miss is more than 30 ps ahead of the mean, and no launching one 30 ps after it. Its cause is the tree's structure, where the top's registers are delayed by long chains after the trunk to meet the partitions' insertion. The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
