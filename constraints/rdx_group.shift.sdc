@@ -5,8 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# the scan enable is an input like the others, not held high: with a held test enable the timer passes no
+# clock edge through a clock gate, so the gated registers and the scan enable's own paths would go untimed
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -14,12 +14,9 @@ read_sdc $::env(SDC_[string toupper $mode])
 source $::env(RC_FILE)
 estimate_parasitics -placement
 
-# an ICG whose SE is held high passes no edge in the timer, so unconstrained endpoints are judged in func alone
-if {$mode eq "func"} {
-  # check_setup returns 1 when it finds nothing
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks]} {
-    fail "check_setup"
-  }
+# check_setup returns 1 when it finds nothing
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks]} {
+  fail "check_setup"
 }
 
 set block [ord::get_db_block]
