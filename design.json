@@ -63,7 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=credit_race",
-      "+test=ordered"
+      "+test=ordered,stride_order,spread_order,primed_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,7 +98,7 @@ Group
      - ingress FIFO, 64 entries
      - data in four ``fakeregfile_64x64`` macros (64 bits of the entry each), kind, slot valids and fine indexes in flip-flops beside them
    * - 3
-     - write window, 4 tuples
+     - write window, 4 tuples and one held tuple
      - gives each tuple its slot and writes it to its bank
    * - 4
      - partition state
@@ -119,7 +119,7 @@ The plan offset the banks by p mod 4. Then keys that step through the partitions
 
 Any fixed offset still admits an order built against it, which first aligns the next slots of all partitions on one bank and then steps through them. Only a window of about F / 4 + 1 = 17 tuples, choosing one write for each bank, would hold one tuple a cycle for every order. That window would add about 2,000 flip-flops and four 17-input write multiplexers of 128 bits to each group and grow its outline, so it is not built, and the bound for such orders is stated in Fritzlar-RDX interface, Throughput.
 
-A tuple is given its slot when it enters the write window, and it may enter only while the slots assigned to its partition minus the slots read are below 4L. The window is refilled from the FIFO in each cycle, read cycles included, and it writes at most one tuple to each bank in a cycle that is not a read cycle. Tuples of one partition are written in order. A line is ready once its fourth tuple is written. A line read uses all four banks at one address in one cycle and needs a merge credit. Reads go first when a write is stalled on a full partition or when two or more lines are ready, and writes go first otherwise. The count of ready lines that this rule uses lags by one cycle, so a single hot partition gets a line read at most every third cycle.
+The word stage takes one link word a cycle, read cycles included. A tuple is given its slot when it enters the write window, and it may enter only while the slots assigned to its partition minus the slots read are below 4L. It enters the register of its bank, which is written to the bank in the next cycle that is not a read cycle. When that register is taken, the last tuple of a word enters the held tuple register instead, so that the next word can come in, and it goes to its bank register at the next cycle in which that register is free, ahead of every later tuple of its partition. The held register therefore catches both tuples of a link word that need one bank, and a one-tuple word that finds its bank register full in a read cycle. Tuples of one partition are written in order. A word waits while the word ahead of it has a tuple of the same partition that has not yet been given its slot, and for one more cycle until that assignment reaches the partition state. A line read's update of the partition state is forwarded to the lookup of the word that enters at the same edge. A line is ready once its fourth tuple is written. A line read uses all four banks at one address in one cycle and needs a merge credit. Reads go first when a write is stalled on a full partition or when two or more lines are ready, and writes go first otherwise. The count of ready lines that this rule uses lags by one cycle, so a single hot partition gets a line read at most every third cycle.
 
 The FIFO reads an entry no earlier than the cycle after its write, which keeps the two ports of a register file off one address in one cycle. A FIFO entry that leaves returns one credit to the splitter.
 
@@ -240,12 +240,14 @@ Clocking
 
 The engine has one clock, ``clk``, entering at the south edge, and no asynchronous domain. Both clock pins of each register file are on ``clk``. The only asynchronous input is ``rst_n``, which is synchronized as described under Reset.
 
-=========  ======  ==================  =================================
-mode       period  ``scan_en``         use
-=========  ======  ==================  =================================
-``func``   1.0 ns  0 by case analysis  functional operation at 1.0 GHz
-``shift``  10 ns   1                   scan shift at 100 MHz on ``clk``
-=========  ======  ==================  =================================
+=========  ======  ============================================  =================================
+mode       period  ``scan_en`` in the constraints                use
+=========  ======  ============================================  =================================
+``func``   1.0 ns  0 by case analysis                            functional operation at 1.0 GHz
+``shift``  10 ns   an input with 5,000 ps input delay, not held  scan shift at 100 MHz on ``clk``
+=========  ======  ============================================  =================================
+
+In ``shift`` the timer sees both values of ``scan_en``. It clocks every register, the gated ones included, and times the paths from ``scan_en`` to the scan enable of every scan flip-flop and to the test enable of every clock gate. A test enable held at 1 would pass no clock edge through the gates in the timer.
 
 Setup is checked at the SS corner (0.63 V, 100 C) and hold at SS and at FF (0.77 V, 0 C), with 30 ps setup and 8 ps hold uncertainty, 5% on-chip variation on cells and nets, and the 10% macro derate above. The TT corner (0.70 V, 25 C) is not used for timing sign-off and serves the hand-off views.
 

@@ -52,6 +52,7 @@ module rdx_group
   logic [3:0][7:0] window_address;
   logic [3:0][TUPLE_WIDTH-1:0] window_data;
   logic [3:0] window_last;
+  logic window_held;
   logic [3:0] complete_valid;
   logic [3:0][FINE_WIDTH-1:0] complete_fine;
 
@@ -71,6 +72,7 @@ module rdx_group
   logic issue_ready;
   logic base_busy;
   logic update_valid;
+  logic update_partial;
   logic [FINE_WIDTH-1:0] update_fine;
   logic line_read;
   logic [7:0] read_address;
@@ -137,11 +139,13 @@ module rdx_group
     .assign_slot(assign_slot),
     .line_read(line_read),
     .update_valid(update_valid),
+    .update_partial(update_partial),
     .update_fine(update_fine),
     .bank_valid(window_valid),
     .bank_address(window_address),
     .bank_data(window_data),
     .bank_last(window_last),
+    .held_valid(window_held),
     .stall_full(stall_full),
     .stall_fine(stall_fine),
     .marker_valid(marker_valid),
@@ -175,6 +179,7 @@ module rdx_group
     .issue_ready(issue_ready),
     .base_busy(base_busy),
     .update_valid(update_valid),
+    .update_partial(update_partial),
     .update_fine(update_fine),
     .line_read(line_read),
     .ready(ready),
@@ -198,6 +203,7 @@ module rdx_group
     .line_read(line_read),
     .read_address(read_address),
     .bank_valid(window_valid),
+    .held_valid(window_held),
     .complete_valid(complete_valid),
     .stall_full(stall_full),
     .stall_fine(stall_fine),

@@ -27,6 +27,7 @@ module rdx_partition_state
   output logic issue_ready,
   output logic base_busy,
   output logic update_valid,
+  output logic update_partial,
   output logic [FINE_WIDTH-1:0] update_fine,
   input  logic line_read,
 
@@ -43,7 +44,6 @@ module rdx_partition_state
   logic [COUNT_WIDTH-1:0] base [FINE_PARTITIONS];
 
   logic partial;
-  logic update_partial;
   logic [LINE_WIDTH-1:0] update_line;
   logic first_valid;
   logic [FINE_WIDTH-1:0] first_fine;

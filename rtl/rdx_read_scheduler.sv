@@ -23,6 +23,7 @@ module rdx_read_scheduler
   output logic line_read,
   output logic [7:0] read_address,
   input  logic [3:0] bank_valid,
+  input  logic held_valid,
   input  logic [3:0] complete_valid,
 
   input  logic stall_full,
@@ -116,7 +117,7 @@ module rdx_read_scheduler
   // markers in the word stage
   assign status_marker = marker_valid && marker_kind == LINK_STATUS;
   assign flush_active = marker_valid && marker_kind != LINK_STATUS;
-  assign flush_drain = flush_active && bank_valid == 4'd0;
+  assign flush_drain = flush_active && bank_valid == 4'd0 && !held_valid;
 
   // candidates: ready lines, and open lines once a flush has drained the window
   assign candidate = ready | (open & {FINE_PARTITIONS{flush_drain}});
@@ -149,7 +150,7 @@ module rdx_read_scheduler
   assign inject_flush = flush_drain && candidate == '0 && !issue_valid;
 
   // issue stage
-  assign line_read = line_pending && credit_ready && (bank_valid == 4'd0 || reads_first);
+  assign line_read = line_pending && credit_ready && ((bank_valid == 4'd0 && !held_valid) || reads_first);
   // a status waits for the base updates of earlier reads, then takes its count parts
   // in one cycle and sends in a later one
   assign status_arm = issue_valid && issue_type == ISSUE_STATUS && !base_busy && !status_armed;

@@ -27,12 +27,14 @@ module rdx_write_window
 
   input  logic line_read,
   input  logic update_valid,
+  input  logic update_partial,
   input  logic [FINE_WIDTH-1:0] update_fine,
 
   output logic [3:0] bank_valid,
   output logic [3:0][7:0] bank_address,
   output logic [3:0][TUPLE_WIDTH-1:0] bank_data,
   output logic [3:0] bank_last,
+  output logic held_valid,
 
   output logic stall_full,
   output logic [FINE_WIDTH-1:0] stall_fine,
@@ -67,8 +69,17 @@ module rdx_write_window
   logic bank_clash;
   logic [1:0] wanted;
   logic [1:0] empty;
+  logic held_empty;
+  logic [1:0] held_block;
+  logic held_take;
+  logic [1:0] write_load;
+  logic [1:0] write_park;
+  logic [1:0] read_load;
+  logic [1:0] read_park;
   logic [1:0] write_take;
   logic [1:0] read_take;
+  logic [1:0] load;
+  logic [1:0] park;
   logic write_finish;
   logic read_finish;
   logic head_free;
@@ -84,6 +95,15 @@ module rdx_write_window
   logic [1:0] head_blocked;
   logic [1:0] claim_valid;
   logic [1:0][SLOT_WIDTH-1:0] claim_slot;
+
+  // held tuple: the last one of a word whose bank register is taken, so that the word
+  // leaves the stage; it goes to its bank register ahead of every later tuple
+  logic [1:0] held_bank;
+  logic [FINE_WIDTH-1:0] held_fine;
+  logic [TUPLE_WIDTH-1:0] held_data;
+  logic [7:0] held_address;
+  logic held_last;
+  logic held_clk;
 
   assign tuples = stage_kind == LINK_TUPLES;
   assign same = stage_same;
@@ -105,30 +125,52 @@ module rdx_write_window
   assign bank_clash = !merged && stage_bank[1] == stage_bank[0];
 
   // takes for a write cycle, when every bank register is written, and for a read
-  // cycle, when only empty ones load; the read decision comes late, so it picks last
+  // cycle, when only empty ones load; the read decision comes late, so it picks last.
+  // a tuple that finds its bank register taken is held, if it is the word's last
   assign wanted[0] = stage_valid && tuples && pending[0] && room[0];
   assign wanted[1] = stage_valid && tuples && pending[1] && room[1];
   assign empty[0] = !bank_valid[bank[0]];
   assign empty[1] = !bank_valid[bank[1]];
+  assign held_empty = !bank_valid[held_bank];
 
-  assign write_take[0] = wanted[0];
-  assign write_take[1] = wanted[1] && (stage_done[0] || wanted[0]) && !(wanted[0] && bank_clash);
-  assign read_take[0] = wanted[0] && empty[0];
-  assign read_take[1] = wanted[1] && empty[1] && (stage_done[0] || read_take[0]) && !(read_take[0] && bank_clash);
+  // a held tuple is written in every write cycle; in a read cycle one that stays keeps
+  // the later tuples of its partition back, so that a line's slots are written in order
+  for (genvar index = 0; index < 2; index++) begin : gen_held_block
+    assign held_block[index] = held_valid && (held_bank == bank[index] || (!held_empty && held_fine == stage_fine[index]));
+  end
+
+  assign write_load[0] = wanted[0] && !(held_valid && held_bank == bank[0]);
+  assign write_load[1] = wanted[1] && (stage_done[0] || write_load[0]) && !(write_load[0] && bank_clash)
+                         && !(held_valid && held_bank == bank[1]);
+  assign write_park[0] = wanted[0] && !pending[1] && !write_load[0];
+  assign write_park[1] = wanted[1] && (stage_done[0] || write_load[0]) && !write_load[1];
+
+  assign read_load[0] = wanted[0] && empty[0] && !held_block[0];
+  assign read_load[1] = wanted[1] && empty[1] && !held_block[1] && (stage_done[0] || read_load[0])
+                        && !(read_load[0] && bank_clash);
+  assign read_park[0] = wanted[0] && !pending[1] && !read_load[0] && (!held_valid || held_empty);
+  assign read_park[1] = wanted[1] && (stage_done[0] || read_load[0]) && !read_load[1] && (!held_valid || held_empty);
+
+  assign write_take = write_load | write_park;
+  assign read_take = read_load | read_park;
+  assign load = line_read ? read_load : write_load;
+  assign park = line_read ? read_park : write_park;
   assign take = line_read ? read_take : write_take;
+  assign held_take = held_valid && (!line_read || held_empty);
 
   assign write_finish = (stage_done[0] || write_take[0]) && (!stage_second || stage_done[1] || write_take[1]);
   assign read_finish = (stage_done[0] || read_take[0]) && (!stage_second || stage_done[1] || read_take[1]);
   assign finish = !tuples ? marker_release : line_read ? read_finish : write_finish;
 
-  // a word whose partition is updated at this edge waits, so that its lookup sees the
-  // update and needs no forwarding
+  // a word whose partition gets a slot at this edge waits, so that its lookup sees the
+  // assignment; a line read's update is forwarded instead, except a partial line's, which
+  // moves the slot pointer
   for (genvar index = 0; index < 2; index++) begin : gen_blocked
     assign head_blocked[index] = (stage_valid && tuples && pending[0] && stage_fine[0] == head_fine[index])
                                  || (stage_valid && tuples && pending[1] && stage_fine[1] == head_fine[index])
                                  || (assign_valid[0] && assign_fine[0] == head_fine[index])
                                  || (assign_valid[1] && assign_fine[1] == head_fine[index])
-                                 || (update_valid && update_fine == head_fine[index]);
+                                 || (update_valid && update_partial && update_fine == head_fine[index]);
   end
 
   assign stay = stage_valid && !finish;
@@ -197,7 +239,9 @@ module rdx_write_window
     logic [1:0] write_taken;
     logic [1:0] read_taken;
     logic read_hit;
+    logic head_hit;
     logic [SLOT_WIDTH-1:0] used_after_read;
+    logic [SLOT_WIDTH-1:0] lookup_after_read;
     logic [2:0][SLOT_WIDTH-1:0] slot_step;
     logic [2:0][SLOT_WIDTH-1:0] used_step;
     logic [2:0][1:0] bank_step;
@@ -213,7 +257,9 @@ module rdx_write_window
     assign read_taken = index == 0 ? {1'b0, read_take[0]} + {1'b0, read_take[1] && same}
                                    : {1'b0, read_take[1]} + {1'b0, read_take[0] && same};
     assign read_hit = update_valid && update_fine == stage_fine[index];
+    assign head_hit = update_valid && update_fine == head_fine[index];
     assign used_after_read = stage_used[index] - (read_hit ? SLOT_WIDTH'(4) : SLOT_WIDTH'(0));
+    assign lookup_after_read = lookup_used[index] - (head_hit ? SLOT_WIDTH'(4) : SLOT_WIDTH'(0));
 
     for (genvar step = 0; step < 3; step++) begin : gen_step
       assign slot_step[step] = stage_slot[index] + SLOT_WIDTH'(step);
@@ -223,10 +269,10 @@ module rdx_write_window
 
     // the bank of the next slot is kept beside it, out of the take path
     assign write_slot = write_advance ? lookup_slot[index] : slot_step[write_taken];
-    assign write_used = write_advance ? lookup_used[index] : used_step[write_taken];
+    assign write_used = write_advance ? lookup_after_read : used_step[write_taken];
     assign write_bank = write_advance ? lookup_slot[index][1:0] + bank_offset(head_fine[index]) : bank_step[write_taken];
     assign read_slot = read_advance ? lookup_slot[index] : slot_step[read_taken];
-    assign read_used = read_advance ? lookup_used[index] : used_step[read_taken];
+    assign read_used = read_advance ? lookup_after_read : used_step[read_taken];
     assign read_bank = read_advance ? lookup_slot[index][1:0] + bank_offset(head_fine[index]) : bank_step[read_taken];
 
     always_ff @(posedge clk) begin
@@ -238,33 +284,39 @@ module rdx_write_window
 
   // write window, one tuple register for each bank
   for (genvar index = 0; index < 4; index++) begin : gen_bank
-    logic [1:0] load;
+    logic [2:0] bank_load;
     logic bank_clk;
     logic [TUPLE_WIDTH-1:0] data;
     logic [7:0] address;
     logic last;
 
-    assign load[0] = take[0] && bank[0] == index[1:0];
-    assign load[1] = take[1] && bank[1] == index[1:0];
+    assign bank_load[0] = load[0] && bank[0] == index[1:0];
+    assign bank_load[1] = load[1] && bank[1] == index[1:0];
+    assign bank_load[2] = held_take && held_bank == index[1:0];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_valid[index] <= 1'b0;
       end else begin
-        bank_valid[index] <= (|load) || (bank_valid[index] && line_read);
+        bank_valid[index] <= (|bank_load) || (bank_valid[index] && line_read);
       end
     end
 
     rdx_clock_gate u_bank_gate (
       .clk(clk),
-      .enable(|load),
+      .enable(|bank_load),
       .scan_en(scan_en),
       .gated_clk(bank_clk)
     );
 
-    // slot 0 goes first when both want this bank, so the choice needs no take
+    // a held tuple for this bank leaves no other tuple this bank in the cycle, and slot 0
+    // goes ahead of slot 1, so the choice needs no take
     always_ff @(posedge bank_clk) begin
-      if (!(pending[0] && bank[0] == index[1:0])) begin
+      if (held_valid && held_bank == index[1:0]) begin
+        data <= held_data;
+        address <= held_address;
+        last <= held_last;
+      end else if (!(pending[0] && bank[0] == index[1:0])) begin
         data <= read_data[1];
         address <= {stage_fine[1], slot[1][SLOT_WIDTH-2:2]};
         last <= slot[1][1:0] == 2'd3;
@@ -278,6 +330,38 @@ module rdx_write_window
     assign bank_data[index] = data;
     assign bank_address[index] = address;
     assign bank_last[index] = last;
+  end
+
+  // held tuple register; only the word's last pending tuple is held
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= (|park) || (held_valid && !held_take);
+    end
+  end
+
+  rdx_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(|park),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (pending[1]) begin
+      held_bank <= bank[1];
+      held_fine <= stage_fine[1];
+      held_data <= read_data[1];
+      held_address <= {stage_fine[1], slot[1][SLOT_WIDTH-2:2]};
+      held_last <= slot[1][1:0] == 2'd3;
+    end else begin
+      held_bank <= bank[0];
+      held_fine <= stage_fine[0];
+      held_data <= read_data[0];
+      held_address <= {stage_fine[0], slot[0][SLOT_WIDTH-2:2]};
+      held_last <= slot[0][1:0] == 2'd3;
+    end
   end
 
   // stall on a full partition, seen by the scheduler one cycle later

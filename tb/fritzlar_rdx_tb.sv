@@ -11,6 +11,13 @@ module fritzlar_rdx_tb;
   localparam int DRAIN_CYCLES = 5000;
   localparam int MAXIMUM_CYCLES = 12000;
 
+  // regular key orders with hashing off, each row measured from reset
+  localparam int ORDER_WINDOW = 5000;
+  localparam int ORDER_SETTLE = 1500;
+  localparam int PRIMED_SETTLE = 6000;
+  localparam int GROUP_RATE = 1000;
+  localparam int SPREAD_RATE = 3800;
+
   typedef enum int {EAST_PROMPT, EAST_RANDOM, EAST_STALLED, EAST_REGISTERED} east_mode_t;
 
   logic clk;
@@ -117,6 +124,8 @@ module fritzlar_rdx_tb;
 
   // run control
   string test_name;
+  string test_names [$];
+  longint watchdog_cycles;
   int unsigned seed;
   real period_ns;
   longint cycle;
@@ -183,6 +192,7 @@ module fritzlar_rdx_tb;
   longint window_start;
   longint window_end;
   longint window_tuples;
+  longint window_west_tuples;
 
   function automatic void fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -386,6 +396,9 @@ module fritzlar_rdx_tb;
       end
       model.accept(beat);
       standalone_queue.push_back(beat);
+      if (cycle >= window_start && cycle < window_end && !beat.configuration) begin
+        window_west_tuples += $countones(beat.lane_valid);
+      end
     end else begin
       drive_west_idle();
     end
@@ -531,8 +544,8 @@ module fritzlar_rdx_tb;
       while (links.messages.size() > 0) begin
         fail(links.messages.pop_front());
       end
-      if (cycle >= MAXIMUM_CYCLES) begin
-        fail($sformatf("watchdog: test did not finish in %0d cycles", MAXIMUM_CYCLES));
+      if (cycle >= watchdog_cycles) begin
+        fail($sformatf("watchdog: test did not finish in %0d cycles", watchdog_cycles));
         finish_run();
       end
     end
@@ -655,6 +668,7 @@ module fritzlar_rdx_tb;
     send_percent = 100;
     east_mode = EAST_PROMPT;
     window_tuples = 0;
+    window_west_tuples = 0;
     window_start = cycle + settle;
     window_end = window_start + length;
     while (cycle < window_end) begin
@@ -1181,6 +1195,107 @@ module fritzlar_rdx_tb;
     measure_order("aligned", 150, 500, 750);
   endtask
 
+  // each row starts from reset with one set radix packet, so its figure does not depend on the rows before it
+  task automatic start_sequence(int settle);
+    watchdog_cycles += settle + ORDER_WINDOW + DRAIN_CYCLES;
+    request_reset(10);
+    wait_ready();
+    send_set_radix(6'd0, 6'd2, 1'b0);
+  endtask
+
+  task automatic measure_sequence(string name, int settle, int limit);
+    longint rate;
+    longint west_rate;
+    source.key_mode = KEYS_SEQUENCE;
+    measure_window(settle, ORDER_WINDOW, rate);
+    west_rate = window_west_tuples * 1000 / ORDER_WINDOW;
+    $display("%s: %0d tuples per 1000 cycles out of the east port, %0d into the west port", name, rate, west_rate);
+    $display("FIGURE %s_tuples_per_kilocycle %0d", name, rate);
+    if (rate < limit) begin
+      fail($sformatf("%s: %0d tuples per 1000 cycles, below %0d", name, rate, limit));
+    end
+    drain();
+    source.clear_sequence();
+  endtask
+
+  // group 0 alone, with a fixed stride through its fine partitions
+  task automatic test_stride_order();
+    int strides [$];
+    case (FINE_PARTITIONS)
+      64: strides = '{40, 18, 52, 6, 30};
+      128: strides = '{6, 116, 18};
+      default: fail($sformatf("bench: no strides listed for %0d fine partitions", FINE_PARTITIONS));
+    endcase
+    foreach (strides[index]) begin
+      start_sequence(ORDER_SETTLE);
+      source.sequence_stride(0, strides[index]);
+      measure_sequence($sformatf("stride_order_f%0d_stride%0d", FINE_PARTITIONS, strides[index]), ORDER_SETTLE,
+        GROUP_RATE);
+    end
+  endtask
+
+  // keys step times i, spread over all partitions
+  task automatic test_spread_order();
+    int steps [$];
+    case (FINE_PARTITIONS)
+      64: steps = '{43, 5};
+      128: steps = '{45, 43, 51};
+      default: fail($sformatf("bench: no steps listed for %0d fine partitions", FINE_PARTITIONS));
+    endcase
+    foreach (steps[index]) begin
+      start_sequence(ORDER_SETTLE);
+      source.sequence_spread(steps[index]);
+      measure_sequence($sformatf("spread_order_f%0d_step%0d", FINE_PARTITIONS, steps[index]), ORDER_SETTLE,
+        SPREAD_RATE);
+    end
+  endtask
+
+  // every group primed, then keys 0, 1, 2 and so on, with a longer warm-up; the two primings give each partition
+  // the same tuples but leave the engine in different states
+  task automatic test_primed_order();
+    start_sequence(PRIMED_SETTLE);
+    source.sequence_primed(0);
+    measure_sequence($sformatf("primed_order_f%0d_repeated", FINE_PARTITIONS), PRIMED_SETTLE, SPREAD_RATE);
+    start_sequence(PRIMED_SETTLE);
+    source.sequence_primed(1);
+    measure_sequence($sformatf("primed_order_f%0d_interleaved", FINE_PARTITIONS), PRIMED_SETTLE, SPREAD_RATE);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "uniform": test_uniform();
+      "skewed": test_skewed();
+      "fine_full": test_fine_full();
+      "fifo_full": test_fifo_full();
+      "config": test_config();
+      "flush": test_flush();
+      "status": test_status();
+      "reset": test_reset();
+      "random": test_random();
+      "credit_race": test_credit_race();
+      "ordered": test_ordered();
+      "stride_order": test_stride_order();
+      "spread_order": test_spread_order();
+      "primed_order": test_primed_order();
+      default: begin
+        fail($sformatf("unknown test '%s'", name));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  // a run may name several tests, separated by commas
+  function automatic void split_names(string text);
+    int start;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        test_names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
     clk = 0;
     finished = 0;
@@ -1223,6 +1338,8 @@ module fritzlar_rdx_tb;
     window_start = -1;
     window_end = -1;
     window_tuples = 0;
+    window_west_tuples = 0;
+    watchdog_cycles = MAXIMUM_CYCLES;
     standalone_reset_chain = 2'b00;
     standalone_credits = 0;
     link_credit = '0;
@@ -1256,29 +1373,22 @@ module fritzlar_rdx_tb;
       end
     join_none
 
+    split_names(test_name);
+
     // the east port is stalled from reset in the fill tests
-    if (test_name inside {"fine_full", "fifo_full"}) begin
+    if (test_names[0] inside {"fine_full", "fifo_full"}) begin
       east_mode = EAST_STALLED;
     end
 
+    // only the order tests, which reset the engine before every row, may follow another test in a run
     wait_ready();
-    case (test_name)
-      "uniform": test_uniform();
-      "skewed": test_skewed();
-      "fine_full": test_fine_full();
-      "fifo_full": test_fifo_full();
-      "config": test_config();
-      "flush": test_flush();
-      "status": test_status();
-      "reset": test_reset();
-      "random": test_random();
-      "credit_race": test_credit_race();
-      "ordered": test_ordered();
-      default: begin
-        fail($sformatf("unknown test '%s'", test_name));
+    foreach (test_names[index]) begin
+      if (index > 0 && !(test_names[index] inside {"stride_order", "spread_order", "primed_order"})) begin
+        fail($sformatf("test '%s' starts from reset, so it must come first in a run", test_names[index]));
         finish_run();
       end
-    endcase
+      run_test(test_names[index]);
+    end
     status_sweep();
     drain();
     finish_run();

@@ -126,7 +126,7 @@ package fritzlar_rdx_tb_pkg;
     logic [255:0] data;
   } link_word_t;
 
-  typedef enum int {KEYS_SPREAD, KEYS_GROUP, KEYS_PARTITION, KEYS_HOT, KEYS_ORDERED} key_mode_t;
+  typedef enum int {KEYS_SPREAD, KEYS_GROUP, KEYS_PARTITION, KEYS_HOT, KEYS_ORDERED, KEYS_SEQUENCE} key_mode_t;
 
   function automatic logic [63:0] hash_key(logic [63:0] key);
     logic [63:0] hash;
@@ -618,6 +618,14 @@ package fritzlar_rdx_tb_pkg;
     int order_cycle [4][$];
     int order_position [4];
 
+    // raw keys in a fixed order, a list given first and then offset plus step times i, modulo a bound unless zero
+    logic [63:0] sequence_first [$];
+    logic [63:0] sequence_offset;
+    logic [63:0] sequence_step;
+    logic [63:0] sequence_modulus;
+    logic [63:0] sequence_index;
+    int sequence_group;
+
     function new();
       radix = RESET_CONFIG;
       key_mode = KEYS_SPREAD;
@@ -625,6 +633,7 @@ package fritzlar_rdx_tb_pkg;
       target_partition = 0;
       sequence_number = 0;
       clear_order();
+      clear_sequence();
     endfunction
 
     function void clear_order();
@@ -682,6 +691,68 @@ package fritzlar_rdx_tb_pkg;
       if (partition_of(key, radix) != group * FINE_PARTITIONS + fine) begin
         messages.push_back($sformatf("bench: ordered key for partition %0d falls elsewhere under the fields",
           group * FINE_PARTITIONS + fine));
+      end
+      return key;
+    endfunction
+
+    function void clear_sequence();
+      sequence_first.delete();
+      sequence_offset = '0;
+      sequence_step = '0;
+      sequence_modulus = '0;
+      sequence_index = '0;
+      sequence_group = -1;
+    endfunction
+
+    // the sequences below hold for coarse position 0, fine position 2 and hashing off, where key 4f + g
+    // falls in fine partition f of group g
+
+    // fine partitions 0, stride, 2 stride and so on of one group, modulo F
+    function void sequence_stride(int group, int stride);
+      clear_sequence();
+      sequence_group = group;
+      sequence_offset = 64'(group);
+      sequence_step = 64'(4 * stride);
+      sequence_modulus = 64'(4 * FINE_PARTITIONS);
+    endfunction
+
+    // keys 0, step, 2 step and so on
+    function void sequence_spread(int step);
+      clear_sequence();
+      sequence_step = 64'(step);
+    endfunction
+
+    // fine partitions 1, 2 and 3 modulo 4 of every group first given 3, 2 and 1 tuples, then keys 0, 1, 2 and so on;
+    // the priming keys come in key order, each repeated, or with the four groups in turn
+    function void sequence_primed(bit interleaved);
+      int tuples;
+      clear_sequence();
+      for (int fine = 0; fine < FINE_PARTITIONS; fine++) begin
+        tuples = (4 - fine % 4) % 4;
+        for (int index = 0; index < 4 * tuples; index++) begin
+          if (interleaved) begin
+            sequence_first.push_back(64'(4 * fine + index % 4));
+          end else begin
+            sequence_first.push_back(64'(4 * fine + index / tuples));
+          end
+        end
+      end
+      sequence_step = 64'd1;
+    endfunction
+
+    function logic [63:0] sequence_key();
+      logic [63:0] key;
+      if (sequence_first.size() > 0) begin
+        return sequence_first.pop_front();
+      end
+      key = sequence_step * sequence_index;
+      if (sequence_modulus != 0) begin
+        key = key % sequence_modulus;
+      end
+      sequence_index++;
+      key = sequence_offset + key;
+      if (sequence_group >= 0 && partition_of(key, radix) / FINE_PARTITIONS != sequence_group) begin
+        messages.push_back($sformatf("bench: key %0d falls outside group %0d under the fields", key, sequence_group));
       end
       return key;
     endfunction
@@ -744,6 +815,7 @@ package fritzlar_rdx_tb_pkg;
         KEYS_PARTITION: return key_for_partition(target_partition);
         KEYS_HOT: return key_for_partition(hot_partition());
         KEYS_ORDERED: return ordered_key();
+        KEYS_SEQUENCE: return sequence_key();
         default: return random_key();
       endcase
     endfunction

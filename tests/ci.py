@@ -19,6 +19,7 @@ FUNCTION = [
     ("four-state simulation", ["python3", "tests/fourstate/run.py"], 900),
     ("latency test", ["python3", "tests/latency/run.py"], 900),
     ("parameter test", ["python3", "tests/param/run.py"], 1800),
+    ("key orders at 128 fine partitions", ["python3", "tests/orders/run.py", "--sizes", "128"], 900),
     ("model self-test", ["python3", "model/test_rdx_model.py"], 300),
 ]
 
