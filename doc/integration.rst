@@ -39,7 +39,7 @@ The sender keeps a credit count, which is zero while ``west_ready`` is low and w
 East port
 ---------
 
-The block sends a beat only while it holds an east credit, with ``east_valid`` high for one cycle. Its count is zero while ``east_ready`` is low and when it rises, and pulses on ``east_credit`` while ``east_ready`` is low are ignored. After ``east_ready`` rises the downstream grants one pulse for each free slot of its buffer, 8 in the chiplet, and then one for each slot that it frees. The stated throughput assumes that the downstream returns each credit in the cycle after its beat. The beat formats and the order of lines are in Fritzlar-RDX interface, East port, East beats and Order of events that meet.
+The block sends a beat only while it holds an east credit, with ``east_valid`` high for one cycle. Its count is zero while ``east_ready`` is low and when it rises, and pulses on ``east_credit`` while ``east_ready`` is low are ignored. After ``east_ready`` rises the downstream grants one pulse for each free slot of its buffer, which may hold 1 to 15 slots (8 in the chiplet), and then one for each slot that it frees. The stated throughput assumes that the downstream returns each credit in the cycle after its beat. The beat formats and the order of lines are in Fritzlar-RDX interface, East port, East beats and Order of events that meet.
 
 Reset
 -----

@@ -221,11 +221,11 @@ and the tuple belongs to partition g times F plus f. The two fields may overlap.
 East port
 ---------
 
-The engine sends a beat at a rising edge of ``clk`` at which it holds an east credit, and ``east_valid`` is then high for that one cycle. Its east credit count is zero while ``east_ready`` is low and after it rises. It adds one for each edge at which ``east_credit`` is high and ``east_ready`` is high at that edge and at the edge before, and takes one for each beat sent. Pulses while ``east_ready`` is low are ignored, and so is a pulse at the first edge that samples ``east_ready`` high, because the downstream sent it before it could see the rise.
+The engine sends a beat at a rising edge of ``clk`` at which it holds an east credit, and ``east_valid`` is then high for that one cycle. Its east credit count is zero while ``east_ready`` is low and after it rises. It adds one for each edge at which ``east_credit`` is high and ``east_ready`` is high at that edge and at the edge before, and takes one for each beat sent. Whether a credit is spent at the edge that counts it or at a later one is free. Pulses while ``east_ready`` is low are ignored, and so is a pulse at the first edge that samples ``east_ready`` high, because the downstream sent it before it could see the rise.
 
-The downstream samples ``east_ready`` at each edge. It starts its pulses at the first edge at which it samples it high, so that they reach the engine from the next edge on, with one pulse for each free slot of its buffer (8 in the chiplet) and later one for each slot that it frees. A slot freed before that edge is granted with the others, whether or not a pulse for it went out while ``east_ready`` was low, so every free slot is granted exactly once after a reset.
+The downstream samples ``east_ready`` at each edge. It starts its pulses at the first edge at which it samples it high, so that they reach the engine from the next edge on, with one pulse for each free slot of its buffer, which holds 1 to 15 slots (8 in the chiplet), and later one for each slot that it frees. A slot freed before that edge is granted with the others, whether or not a pulse for it went out while ``east_ready`` was low, so every free slot is granted exactly once after a reset.
 
-While ``east_valid`` is low, ``east_kind``, ``east_partition``, ``east_lane_valid`` and ``east_data`` hold the values of the last beat, and all are zero after reset.
+During a reset ``east_kind``, ``east_partition``, ``east_lane_valid`` and ``east_data`` are free, and all are zero when ``east_ready`` rises. From then on they change only with a beat, and while ``east_valid`` is low they hold the values of the last beat.
 
 East beats
 ----------
@@ -288,6 +288,8 @@ Order of events that meet
      - leave in the order of their tuples
    * - lines of different partitions, in one group or in different groups
      - order is free
+   * - a full line against full lines of lower-numbered partitions in its group
+     - a group reads the full line of a partition that holds back its writes first, and otherwise the lowest-numbered partition's, so a line leaves at a read decision with no such line ahead of it; with slow credits and continuing traffic to lower-numbered partitions it can wait without bound
    * - a flush against lines
      - every line of a tuple ahead of the flush leaves before its flush done beat, every line of a tuple behind it after
    * - two flushes
@@ -337,9 +339,9 @@ Both latencies are the same for every group, and are counted in rising edges of 
 Throughput
 ----------
 
-With a sender that fills every beat and the downstream returning each credit in the cycle after its beat, the engine passes at least 3,800 tuples per 1,000 cycles when keys spread evenly over all partitions, and at least 1,000 per 1,000 cycles when every key falls in one group. Both figures hold for random keys and for regular orders with hashing disabled, in which the keys step through the fine partitions of a group with a fixed stride, or step through all of them after some partitions have been given a few tuples first.
+With a sender that fills every beat and the downstream returning each credit in the cycle after its beat, the engine must pass at least 3,800 tuples per 1,000 cycles when keys spread evenly over all partitions, and at least 1,000 per 1,000 cycles when every key falls in one group. Both minimums apply to random keys and, with hashing disabled, to regular orders. Over all partitions these are keys that count up by a fixed odd step, with or without a priming that first gives some partitions a few tuples. In one group they are keys that step through its fine partitions with any fixed stride, odd or even, that reaches at least four of them, or step through all of them after such a priming.
 
-A group can fall below 1,000 per 1,000 cycles only for an order that is built against its bank layout: one that first gives each fine partition the number of tuples that brings its next slot into the same bank as every other partition's, and then steps through all of them. Such an order sends every tuple of a round to one bank and gives about 800 tuples per 1,000 cycles in that group.
+A group falls below 1,000 per 1,000 cycles for keys of one fine partition (667), for keys of two fine partitions at stride F/2 (667) and for an order built against its bank layout (816), measured at F = 64 in run function-window. The last order first gives each fine partition the number of tuples that brings its next slot into the same bank as every other partition's, and then steps through all of them, so every tuple of a round goes to one bank.
 
 Capacity
 --------

@@ -6,7 +6,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad). The splitter with that change now routes in its route stage, to 0 violations after 30 iterations, with every other supply stack in the band's middle and stacks put back where the stage's own grid solve finds the drop over 0.40% (runs route-rdx_splitter-stacks, route-rdx_splitter-holdrc). Its routed hold misses came from the clock estimate: the group's wire values read the band's routed clock 81.3 ps early with a spread of 28.7 ps, so the tree stage repaired hold on delays that routing does not give, and the first ECO round needed 1,563 hold buffers, whose reroute of the band had 1,094 violations left after 16 iterations when it was stopped. The tree stage's repairs now time the clock on the band's own routed values; routed hold misses at FF fell from 1,240 endpoints (-93.8 ps) to 424 (-71.2 ps). On that route after fill, without ECO, sign-off's placement, grid, routing, LVS, DRC (43 of 215 windows) and power checks pass, and IR (0.643% on VSS at the west end's clock port buffers), setup (-166.2 ps), hold, slew, clock-pin slew and port skew (126.5 ps at SS) fail (scratch, run route-rdx_splitter-holdrc). The splitter's ECO rounds, its final stage and its sign-off have not run to their end on the current netlist. The top has not been rebuilt on a final splitter; on the splitter's tree-stage views its ECO's early port-leaf delay makes port skew pass at every corner, output setup passes, setup read -75.1 ps from weak repeaters that its slew repair put on the merge chain and -38.1 ps without them (2 endpoints on the merge chain), no slew pin is left, and port skew misses by 1.8 ps at one register (run route-fritzlar_rdx-early). The group's ECO stages, run again on the current scripts, gave its signed-off final database unchanged. `make signoff` has run to its end once (run make-signoff): the group gives SIGNOFF PASS (28 checks); the splitter and the top failed there, and their open items stand in signoff/pending with their figures.
 
-RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace).
+RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | --- | --- | --- | --- |
 | clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +29.8 ps; splitter -224.4 ps (ECO held); top -103.0 ps (west_valid into the splitter); flat -224.4 ps (in the splitter), -75.0 ps at the top | make-signoff |
 | hold | 8 ps uncertainty, SS and FF | group +5.3 ps at FF; splitter -41.4 ps at FF, -14.4 ps at SS (ECO held); top +3.7 ps at FF, +9.2 ps at SS; flat -40.7 ps at FF (splitter), -24.3 ps at SS and -13.9 ps at FF (top merge entries) | make-signoff |
-| throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,982; 3,988 with a regular primed order | function-ordered, function-sweep |
-| throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,160 random; 1,488 and 1,088 for regular orders; 800 for an order built against the bank layout (open) | function-ordered |
+| throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,964 random; 3,992 to 4,000 for the odd-step and primed orders at F = 64 and 128 | function-window |
+| throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 816 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
 | egress latency, every group | at most 6 cycles (4 specified) | 4 | function-top (tests/latency), again after the merge chain |
 | `FINE_PARTITIONS` | 32 to 128, group nearest 22,000 cells | 64 | first-synthesis |
@@ -43,7 +43,7 @@ Where `signoff` can't serve this design, the item stands in signoff/pending as a
 The test command is `make ci`. It runs, in two streams:
 
 - `signoff run signoff/fritzlar_rdx.toml --only lock,design,bench,coverage,mutants`
-- the four-state simulation (`tests/fourstate`), the latency test (`tests/latency`), the parameter test at 32, 64 and 128 fine partitions (`tests/param`) and the model's own test
+- the four-state simulation (`tests/fourstate`), the latency test (`tests/latency`), the parameter test at 32, 64 and 128 fine partitions (`tests/param`), the key orders of the bench at 128 fine partitions (`tests/orders`; sign-off's bench runs them at 64) and the model's own test
 - `make ci-place`: `rdx_group` through global placement and scan stitching, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 - the floorplan and scan target check (`tests/floorplan`) on the placed group
 - `signoff run --early` on every level: the placed group, and the synthesized splitter and top
@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). Every level's route stage stops below -50 ps of setup at global route; the splitter's, with its repeaters kept one site apart, reads -9.9 ps there (run route-rdx_splitter-kept). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
 
 ## Contents
 
@@ -80,5 +80,6 @@ The incremental global routes after each repair may leave congestion at the spli
 - The top, routed again on the splitter's kept tree-stage views before that, repeats run route-fritzlar_rdx-east within 4 ps: +7.9 ps at global route, -155.3 ps routed before its ECO rounds and -42.8 ps after them, hold +2.9 ps at FF, no router violation (run route-fritzlar_rdx-kept). The miss is on the merge chain into the east registers, and it is the 5% derate on the unshared parts of the launch and capture clock paths (about 900 ps each, parting after the tenth trunk buffer), not an offset from the mean: at sign-off's midway measure no capturing register of a miss is more than 30 ps ahead of the mean, and no launching one 30 ps after it. Its cause is the tree's structure, where the top's registers are delayed by long chains after the trunk to meet the partitions' insertion. The top has not been rebuilt on a final splitter, so its sign-off figures in signoff/pending are those of run make-signoff: setup 103.0 ps into the splitter at west_valid, output setup 31.6 ps at east_data[57], port skew 73.2 ps. Flat timing read 33 ps less hold at the merge entries from u_group0 than the top's own run; the cause is fixed in the views and the top's SDC (within 3.5 ps in a trial), not yet through a whole run.
 - The group's port skew is 47.8 ps at FF against the 50 ps limit; the flow's port-clock report puts it on egress_data[483]_reg (251.5 ps against a 203.7 ps mean of all registers).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
-- A key order built against the bank layout brings a group to 800 tuples per 1,000 cycles, and keys of one or two fine partitions to 664 and 608 (run function-partitions). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reaches 1,429 and 1,334 in the cycle model `model/rdx_cycle.py`; it is not built.
+- A key order built against the bank layout brings a group to 816 tuples per 1,000 cycles, and keys of one or two fine partitions to 667 (run function-window). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reached 1,429 and 1,334 in the cycle model `model/rdx_cycle.py` (run function-partitions); it is not built.
+- A group reads the lowest-numbered full line first, so under slow credits and continuing traffic to lower-numbered partitions a full line can wait without bound (run function-window).
 - One splitter control mutant survives (data mutants 30 of 30, control 19 of 20, run function-links): the link registers' clock enable in reset stuck off, which leaves kind and slot_valid uncleared while valid is low, where the interface gives them no meaning. The bench's check of the four link words kills the other.
