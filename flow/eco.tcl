@@ -162,6 +162,17 @@ if {[info exists ::eco_congestion_iterations]} {
   set congestion_iterations $::eco_congestion_iterations
 }
 
+# slew is repaired with 10% of margin, or a level's own (::eco_slew_margin, %), and a level may keep weak repeaters
+# out of that repair (::eco_weak_repeaters, cell names), since it judges the nets that it splits without their wires
+set slew_margin 10
+if {[info exists ::eco_slew_margin]} {
+  set slew_margin $::eco_slew_margin
+}
+set weak_repeaters {}
+if {[info exists ::eco_weak_repeaters]} {
+  set weak_repeaters $::eco_weak_repeaters
+}
+
 # hold is repaired to 5 ps on the round's estimates, or to a level's own margin (::eco_hold_margin, ps)
 set hold_margin 5
 if {[info exists ::eco_hold_margin]} {
@@ -196,7 +207,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[llength $weak_repeaters]} {
+    set_dont_use $weak_repeaters
+  }
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  if {[llength $weak_repeaters]} {
+    unset_dont_use $weak_repeaters
+  }
   buffer_violators
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -24,26 +24,14 @@ set ::eco_hold_margin 15.0
 # route-fritzlar_rdx-leaves).
 set ::eco_early_port_limit 25.0
 
-# slew repair with 25% of margin (flow/eco.tcl gives 10%). each round routes the whole top again, so that a net's
-# routed slew after the last round is not the one its repair saw: after both ECO stages three pins on the merge
-# chain read 328.5 to 341.5 ps against 320 ps at SS, among them u_merge.chain_data[1465], an AO21x1 driving 94 um
-# of wire (25.6 fF) from queue 1 to queue 2 (run route-fritzlar_rdx-leaves).
-# the repair judges the nets that it splits without their wires (EST-0027), and with 25% of margin it put BUFx2 and
-# BUFx3 repeaters on the merge chain's routed wires: wire18133, a BUFx2 driving 35.3 fF, took 98.1 ps with a 235 ps
-# slew and the BUFx12 after it 159.5 ps, so that setup read +27.6 ps on the repair's estimate and -98.0 ps after
-# routing, from u_merge.g_queue[2].u_queue.arbitration_valid_reg into east_data[35]_reg (run
-# route-fritzlar_rdx-early). its repeaters are BUFx4f and larger.
+# slew repair with 25% of margin. each round routes the whole top again, so that a net's routed slew after the last
+# round is not the one its repair saw: after both ECO stages three pins on the merge chain read 328.5 to 341.5 ps
+# against 320 ps at SS, among them u_merge.chain_data[1465], an AO21x1 driving 94 um of wire (25.6 fF) from queue 1
+# to queue 2 (run route-fritzlar_rdx-leaves).
+set ::eco_slew_margin 25
+
+# with that margin the repair put BUFx2 and BUFx3 repeaters on the merge chain's routed wires: wire18133, a BUFx2
+# driving 35.3 fF, took 98.1 ps with a 235 ps slew and the BUFx12 after it 159.5 ps, so that setup read +27.6 ps on
+# the repair's estimate and -98.0 ps after routing, from u_merge.g_queue[2].u_queue.arbitration_valid_reg into
+# east_data[35]_reg (run route-fritzlar_rdx-early). its repeaters are BUFx4f and larger.
 set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
-if {[info commands ::rsz_repair_design] eq ""} {
-  rename ::repair_design ::rsz_repair_design
-  proc ::repair_design {args} {
-    set index [lsearch -exact $args -slew_margin]
-    if {$index >= 0} {
-      lset args [expr {$index + 1}] 25
-    }
-    set_dont_use $::eco_weak_repeaters
-    set failed [catch {uplevel 1 [list ::rsz_repair_design {*}$args]} message options]
-    unset_dont_use $::eco_weak_repeaters
-    return -options $options $message
-  }
-}

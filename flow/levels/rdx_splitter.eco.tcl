@@ -21,3 +21,9 @@ set ::eco_port_limit 40.0
 # (run route-rdx_splitter-stacks).
 set ::eco_full_route 1
 set ::eco_congestion_iterations 30
+
+# the slew repair keeps BUFx2 and BUFx3 out, as the top's does (flow/levels/fritzlar_rdx.eco.tcl): it judges the nets
+# that it splits without their wires, and on this band the place stage's BUFx2 fanout buffers, driving up to 24
+# loads over the band's long wires, already start the worst routed setup paths (-166.2 ps at SS from
+# g_group[0].distribution_select[10]_reg into the word queue, run route-rdx_splitter-holdrc)
+set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
