@@ -202,7 +202,25 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+# a level with clock wire values of its own balances its port leaves, and repairs, on them (flow/wire_rc.tcl). the
+# splitter's port leaves balanced on the group's values read 90.7 ps of port skew on the band's own values
+if {[info exists ::routed_clock_wire_rc]} {
+  routed_clock_wire_rc
+  estimate_parasitics -placement
+}
+
 # port registers
+# a level may bring leaves whose port registers arrive more than PORT_LATE_LIMIT ps after the mean forward, at the
+# leaf's buffer or at a clock gate that clocks only such registers (flow/eco_clock.tcl). the tree builder clocked
+# the splitter's link 1 registers 69.7 ps after the mean at SS behind their gate's long input branch, and three leaves
+# of the west port registers 61 to 90 ps after it (run route-rdx_splitter-leads)
+if {[info exists ::env(PORT_LATE_LIMIT)] && $::env(PORT_LATE_LIMIT) ne ""} {
+  source $::env(FLOW_DIR)/eco_clock.tcl
+  eco_clock::advance_late $::env(PORT_LATE_LIMIT)
+  global_connect
+  estimate_parasitics -placement
+}
+
 # the tree builder balances gated against free branches coarsely, and left the egress registers 85 ps ahead of
 # the mean at SS (run signoff-rdx_group). leaf nets whose port registers arrive early get buffers in front of
 # their registers, a buffer a round, until each is within 15 ps of the mean. a level may keep the leaves whose port
@@ -251,13 +269,6 @@ for {set round 0} {$round < 5} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 port_clock::report [report_path]/cts_port_clock.txt
-
-# the repairs time the tree on the level's routed clock wire values, where it has its own (flow/wire_rc.tcl)
-if {[info exists ::routed_clock_wire_rc]} {
-  routed_clock_wire_rc
-  estimate_parasitics -placement
-  port_clock::report [report_path]/cts_port_clock_routed.txt
-}
 
 # the scan enable is held by case analysis for timing, so repair_design left its tree to the placement estimate.
 # freed here, its tree and every other net are repaired for slew with margin, on the wire rc that matches

@@ -241,6 +241,168 @@ namespace eval eco_clock {
     return $index
   }
 
+  # the clock gate at the root of a buffer's domain, or the empty string for the clock port's own tree
+  proc domain_gate {instance} {
+    while {[is_buffer $instance]} {
+      set net [[$instance findITerm A] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+      }
+      set instance [[$net getFirstOutput] getInst]
+    }
+    if {[string match ICG* [[$instance getMaster] getName]]} {
+      return $instance
+    }
+    return ""
+  }
+
+  # registers below an instance's output, through the buffers of the tree
+  proc registers_below {instance} {
+    set found {}
+    set pending [list [[$instance findITerm [expr {[is_buffer $instance] ? "Y" : "GCLK"}]] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_buffer $load]} {
+          lappend pending [[$load findITerm Y] getNet]
+        } elseif {[regexp {^(SDFH|DFF)} [[$load getMaster] getName]]} {
+          lappend found $load
+        }
+      }
+    }
+    return $found
+  }
+
+  # port registers whose leaf arrives, on average, more than limit ps after the register mean at the slowest corner:
+  # the leaf's buffer, or the clock gate of a domain that holds only such port registers, takes its clock from a
+  # net above it whose arrival brings the registers to the mean, through a buffer beside that net's driver and
+  # repeaters every 100 um, with delay buffers beside the leaf where the tap comes out early
+  proc advance_late {limit} {
+    variable buffer_delay
+    variable wire_delay
+    variable repeater_um
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set means [port_clock::means]
+    set mean [tcl::mathfunc::max {*}[dict values $means]]
+    set corner [lindex [dict keys $means] [lsearch -exact [dict values $means] $mean]]
+    set late [port_clock::late_leaves $limit]
+    set ports {}
+    foreach pin [port_clock::register_clock_pins] {
+      dict set ports [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+
+    # a gate whose registers are all port registers on late leaves moves once, at its clock pin
+    set gates {}
+    dict for {name offset} $late {
+      set gate [domain_gate [[[$block findNet $name] getFirstOutput] getInst]]
+      if {$gate ne ""} {
+        dict lappend gates [$gate getName] $offset
+      }
+    }
+    set moved_gates {}
+    dict for {gate offsets} $gates {
+      set all 1
+      foreach register [registers_below [$block findInst $gate]] {
+        set leaf [[$register findITerm CLK] getNet]
+        if {![dict exists $ports [$register getName]] || ![dict exists $late [$leaf getName]]} {
+          set all 0
+          break
+        }
+      }
+      if {$all} {
+        dict set moved_gates $gate [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      }
+    }
+    set targets {}
+    dict for {gate offset} $moved_gates {
+      lappend targets [list [[$block findInst $gate] findITerm CLK] $offset]
+    }
+    dict for {name offset} $late {
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      set gate [domain_gate $driver]
+      if {$gate ne "" && [dict exists $moved_gates [$gate getName]]} {
+        continue
+      }
+      lappend targets [list [$driver findITerm A] $offset]
+    }
+
+    set number 0
+    set index 0
+    foreach target $targets {
+      lassign $target iterm offset
+      set instance [$iterm getInst]
+      set name [$instance getName]
+      set own [dict get [port_clock::corners [get_pins $name/[[$iterm getMTerm] getName]]] $corner]
+      set goal [expr {$own - $offset}]
+      lassign [center $instance] x y
+      # the latest tap that brings the registers to the mean or before; the earliest otherwise
+      set tap ""
+      foreach link [lrange [ancestors $iterm $corner] 1 end] {
+        lassign $link net driver time
+        lassign [center $driver] driver_x driver_y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+        set repeaters [expr {int($distance / $repeater_um)}]
+        set estimate [expr {$time + $buffer_delay * (1 + $repeaters) + $wire_delay * $distance}]
+        set tap [list $net $driver_x $driver_y $repeaters $estimate]
+        if {$estimate <= $goal} {
+          break
+        }
+      }
+      if {$tap eq ""} {
+        puts [format "late port leaf: %s, %.1f ps late, has no net above it to take" $name $offset]
+        continue
+      }
+      lassign $tap net driver_x driver_y repeaters estimate
+      set delays 0
+      if {$estimate < $goal - $buffer_delay / 2} {
+        set delays [expr {int(($goal - $estimate) / $buffer_delay + 0.5)}]
+        set estimate [expr {$estimate + $delays * $buffer_delay}]
+      }
+      if {$own - $estimate < $offset / 2} {
+        puts [format "late port leaf: %s, %.1f ps late, no tap brings it nearer the mean" $name $offset]
+        continue
+      }
+      set places [list [list $driver_x $driver_y]]
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set share [expr {double($step) / ($repeaters + 1)}]
+        lappend places [list [expr {round($driver_x + ($x - $driver_x) * $share)}] \
+          [expr {round($driver_y + ($y - $driver_y) * $share)}]]
+      }
+      for {set step 1} {$step <= $delays} {incr step} {
+        lappend places [list $x $y]
+      }
+      set input $net
+      set part 0
+      set number [free_number late $number _0]
+      foreach place $places {
+        set buffer [odb::dbInst_create $block $master clkbuf_late_${number}_$part]
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clknet_late_${number}_$part]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        set input $output
+        incr part
+      }
+      $iterm disconnect
+      $iterm connect $input
+      puts [format "late port leaf: %s at %.1f ps, its port registers %.1f ps after the mean, from %s through %d\
+        buffers for about %.1f ps" $name $own $offset [$net getName] $part $estimate]
+      incr index
+      incr number
+    }
+    puts "late port leaf: [dict size $late] late leaves, $index taps"
+    return $index
+  }
+
   # port registers whose leaf arrives, on average, more than limit ps ahead of the register mean at the slowest
   # corner get a buffer ahead of their registers on that leaf, a round at a time, as the tree stage does
   # (flow/cts.tcl). the top's reset synchronizer hangs on a chain of 14 buffers from the tree stage, 620.9 ps

@@ -113,6 +113,26 @@ namespace eval port_clock {
     return $early
   }
 
+  # leaf nets whose port registers arrive, on average, more than limit ps after the mean at the slowest corner
+  proc late_leaves {limit} {
+    set means [means]
+    set slowest [tcl::mathfunc::max {*}[dict values $means]]
+    set corner [lindex [dict keys $means] [lsearch -exact [dict values $means] $slowest]]
+    set offsets {}
+    foreach pin [register_clock_pins] {
+      set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+      dict lappend offsets $net [expr {[dict get [corners $pin] $corner] - $slowest}]
+    }
+    set late {}
+    dict for {net values} $offsets {
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {$offset > $limit} {
+        dict set late $net $offset
+      }
+    }
+    return $late
+  }
+
   # mean, spread and skew of the port registers at each corner, under a name of the caller's in a session of one
   proc report {path {label ""}} {
     set means [means]
