@@ -195,3 +195,12 @@ The splitter's worst setup class ran from its one distribution register through 
      - not taken
 
 The review also worked through queue room across the four registers, flush and status markers, a set radix that changes the configuration, a reset in mid-traffic and the first cycles after it, full queues with no link credit, a beat passed straight through the empty buffer, and beats to one group with the queue's tail odd and even, and found the port behaviour unchanged in each. The credit register's equation equals the AND of the reset register and the pulse register in every cycle, including the first edge of a reset. ``tests/splitter_trace`` covers these cases: it runs every bench test of the splitter twice, with the splitter RTL before the change and with the current RTL, and compares every splitter port at every cycle, 10 of 10 runs equal. The west port register without a clock gate is covered by the same check, since its fields are read only with ``port_valid``. ``tests/latency`` gives ingress 6 and egress 4 for every group, and ``tests/fourstate`` finds no unknown control output after reset.
+
+Review of the write window change
+---------------------------------
+
+The held tuple register and the forwarded line-read update of the group's write window (Fritzlar-RDX specification, Group) were reviewed against the specification, the interface and the RTL before the change, in the same way as the plan. No fault was found.
+
+The review drove ``rdx_group`` alone with a random testbench of its own, which is not committed: one to eight partitions chosen to share bank offsets, words of one and two tuples and of one partition twice, flush and status markers, slow and stalled east credits and resets in mid-traffic. It checked every lane of every line against the order of arrival, every status count, the flush order, that every tuple drains, that no 5,000-cycle gap without an ingress credit occurs, and at every edge that each partition's bank writes are a prefix of its order of arrival. 900 runs of 20,000 cycles passed, in three modes: plain, with a third merge credit injected, and with resets timed while a tuple is held. They held a tuple in a read cycle 113,765 times, behind a held tuple 43,686 times, on a bank clash 348,996 times, with a flush marker in the stage for 4,637 cycles and a status marker for 6,772, and let a word enter on a forwarded update 325,510 times. The testbench was seen to fail on three planted faults: the held tuple's same-partition block removed (partition 45 wrote tuple 979 before 977), a 17th slot allowed (stale line data), and the forwarding without ``update_valid`` (no ingress credit for 5,000 cycles).
+
+The same-partition block of a held tuple is reached only with a third merge credit: with two credits at most two line reads follow each other, and a held tuple waits at most two cycles. The partial line's block of the entering word cannot fire, since a partial line is read only during a flush and no word enters until two cycles after its update. A bounded proof of the write order reached 13 cycles after reset, too few for a line read, and proves nothing. The new paths into the take decision were not timed in the review; the group's layout covers them.
