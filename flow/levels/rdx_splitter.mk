@@ -38,10 +38,10 @@ SPLITTER_ANCHORS :=
 # inputs take 578 hold buffers, one on most inputs. the detailed route on a tree with the same lead (and a far-leaf
 # repair, not kept) had 1,553 violations after 6 iterations against 3,693, and no marker at the west end after 7.
 # the inputs' setup budget keeps over 400 ps, and sign-off's port skew allows 50 ps.
-# with the leaves balanced on the band's own clock wire values, 45 ps left whole leaves of the west port registers
-# 72 ps ahead of the mean on those values, and the routed tree reads up to 20 ps either side of them (run
-# route-rdx_splitter-holdrc), so the lead is 30 ps
-PORT_INPUT_LEAD := 30
+# a lead of 30 ps, with the leaves balanced on the band's own clock wire values, took 4,518 hold buffers at the tree
+# stage (265 more), and the global route then overflowed by one track in 29 cells of the west margin, among the west
+# inputs' buffers (run route-rdx_splitter-leads)
+PORT_INPUT_LEAD := 45
 
 # leaves whose port registers arrive more than 30 ps after the mean are brought forward (flow/cts.tcl): link 1's
 # registers at 69.7 ps after the mean behind their gate, and three leaves of the west port registers at 61 to 90 ps
