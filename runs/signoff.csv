@@ -20,23 +20,23 @@ fritzlar_rdx,setup_slack_ns,-0.102988
 fritzlar_rdx,synth_cells,14267
 fritzlar_rdx,timed_endpoints,31920
 fritzlar_rdx,wire_length_um,407799
-rdx_group,bench_cycles,2936
+rdx_group,bench_cycles,2985
 rdx_group,bench_held_beats,100
 rdx_group,bench_held_tuples,189
-rdx_group,bench_skewed_tuples_per_kilocycle,1160
-rdx_group,bench_uniform_tuples_per_kilocycle,3982
-rdx_group,cell_area_um2,3992.88
+rdx_group,bench_skewed_tuples_per_kilocycle,1288
+rdx_group,bench_uniform_tuples_per_kilocycle,3964
+rdx_group,cell_area_um2,4163.92
 rdx_group,core_area_um2,18952.6
 rdx_group,die_area_um2,19604.5
 rdx_group,excepted_endpoints,0
-rdx_group,exceptions,2
-rdx_group,hold_slack_ns,0.005265
+rdx_group,exceptions,1
+rdx_group,hold_slack_ns,0.003909
 rdx_group,period_ns,1
-rdx_group,power_mw,63.1421
-rdx_group,setup_slack_ns,0.029838
-rdx_group,synth_cells,22646
-rdx_group,timed_endpoints,22502
-rdx_group,wire_length_um,241432
+rdx_group,power_mw,63.2619
+rdx_group,setup_slack_ns,0.016362
+rdx_group,synth_cells,23746
+rdx_group,timed_endpoints,28205
+rdx_group,wire_length_um,250920
 rdx_splitter,bench_cycles,2936
 rdx_splitter,bench_held_beats,100
 rdx_splitter,bench_held_tuples,189
