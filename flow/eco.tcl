@@ -173,10 +173,15 @@ if {[info exists ::eco_weak_repeaters]} {
   set weak_repeaters $::eco_weak_repeaters
 }
 
-# hold is repaired to 5 ps on the round's estimates, or to a level's own margin (::eco_hold_margin, ps)
+# hold is repaired to 5 ps on the round's estimates, or to a level's own margin (::eco_hold_margin, ps), with hold
+# buffers up to 10% of the cells, or a level's own share (::eco_hold_buffer_percent)
 set hold_margin 5
 if {[info exists ::eco_hold_margin]} {
   set hold_margin $::eco_hold_margin
+}
+set hold_buffer_percent 10
+if {[info exists ::eco_hold_buffer_percent]} {
+  set hold_buffer_percent $::eco_hold_buffer_percent
 }
 
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -216,7 +221,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   buffer_violators
   unset_dont_use {HB*xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use {HB*xp67_ASAP7_75t_*}
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
   repair_timing -setup -setup_margin 5 -repair_tns 100

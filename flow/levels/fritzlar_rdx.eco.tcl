@@ -18,6 +18,11 @@ set ::eco_launch_limit -110.0
 # route-fritzlar_rdx-spans)
 set ::eco_hold_margin 15.0
 
+# with the group's held tuple register, u_group3's egress reached the merge entries of queue 3 33.7 ps inside their
+# hold at FF, routed before ECO, and the repair to 15 ps stopped at the 10% cap on hold buffers (RSZ-0060, 2,852
+# inserted) with the merge entries of every group still under it (run route-fritzlar_rdx-window)
+set ::eco_hold_buffer_percent 20
+
 # port leaves more than 25 ps ahead of the register mean get a buffer ahead of their registers, a round at a time
 # (flow/eco_clock.tcl, about 28 ps a buffer): the reset synchronizer's three registers came out of the routed tree
 # 74.3 ps ahead of the mean at SS, 73.4 at TT and 70.6 at FF, over sign-off's 50 ps port skew (run
