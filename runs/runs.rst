@@ -408,3 +408,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - function-window
+     - f93964a
+     - rdx_group (RTL, bench at F = 64 and 128)
+     - simulation; fixed strides 1,000 to 1,362, odd steps and primed 3,992 to 4,000 tuples per 1,000 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-rdx_group-fifth
+     - c0f39b0
+     - rdx_group (held tuple register, free scan enable in shift)
+     - sign-off, SIGNOFF PASS (27 checks)
+     - +16.4 (final, SS); +10.5 at global route
+     - 0
+     - +3.9 at FF, +22.7 at SS (final)
+     - 0
+     - 0
+     - 4,163.9

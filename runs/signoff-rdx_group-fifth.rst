@@ -9,7 +9,8 @@ lock compared, and again with ``--record`` to renew runs/signoff.csv.
 The tree and ECO scripts changed while the group was built (84a1809: the splitter's late port leaves, a new
 procedure in flow/eco_clock.tcl and a block in flow/cts.tcl that acts only on a level with clock wire values of its
 own or a late limit, neither of which the group has). The group's stamps of its tree stage and first ECO stage were
-rewritten for those files, not rerun.
+rewritten for those files, not rerun, and so were both ECO stages' stamps after 491aa0c made the share of
+hold buffers a level setting (flow/eco.tcl, 10% unless a level sets its own; the group sets none).
 
 The cell count is 23,754 at synthesis (22,646 before, the held tuple register and its muxes) and 24,112 placed at
 54.0% utilization against the outline's 52% (the floorplan target allows 3 points). Stage figures from the flow's

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The figures below that name run make-signoff are of the splitter before its distribution register was placed under each group (commit 2fb34ad). The splitter with that change now routes in its route stage, to 0 violations after 30 iterations, with every other supply stack in the band's middle and stacks put back where the stage's own grid solve finds the drop over 0.40% (runs route-rdx_splitter-stacks, route-rdx_splitter-holdrc). Its routed hold misses came from the clock estimate: the group's wire values read the band's routed clock 81.3 ps early with a spread of 28.7 ps, so the tree stage repaired hold on delays that routing does not give, and the first ECO round needed 1,563 hold buffers, whose reroute of the band had 1,094 violations left after 16 iterations when it was stopped. The tree stage's repairs now time the clock on the band's own routed values; routed hold misses at FF fell from 1,240 endpoints (-93.8 ps) to 424 (-71.2 ps). On that route after fill, without ECO, sign-off's placement, grid, routing, LVS, DRC (43 of 215 windows) and power checks pass, and IR (0.643% on VSS at the west end's clock port buffers), setup (-166.2 ps), hold, slew, clock-pin slew and port skew (126.5 ps at SS) fail (scratch, run route-rdx_splitter-holdrc). The splitter's ECO rounds, its final stage and its sign-off have not run to their end on the current netlist. The top has not been rebuilt on a final splitter; on the splitter's tree-stage views its ECO's early port-leaf delay makes port skew pass at every corner, output setup passes, setup read -75.1 ps from weak repeaters that its slew repair put on the merge chain and -38.1 ps without them (2 endpoints on the merge chain), no slew pin is left, and port skew misses by 1.8 ps at one register (run route-fritzlar_rdx-early). The group's ECO stages, run again on the current scripts, gave its signed-off final database unchanged. `make signoff` has run to its end once (run make-signoff): the group gives SIGNOFF PASS (28 checks); the splitter and the top failed there, and their open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database: its tree stage now brings late port leaves forward and balances them on the band's own clock wire values, which took the tree stage's port skew from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads); its detailed route, ECO rounds, final stage and sign-off on that tree are still to run to their end. The top was rebuilt on the new group's final views and the splitter's tree-stage views: routed before its ECO it reads -139.1 ps of setup at SS and -33.7 ps of hold at FF (u_group3's egress into the merge entries), and its first ECO stage stopped at the 10% cap on hold buffers (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west). A level with clock wire values of its own (`flow/levels/LEVEL.wire_rc.tcl`) balances its port leaves on them, and a level may bring leaves whose port registers arrive more than `PORT_LATE_LIMIT` ps after the mean forward, from a net above the leaf's buffer or above a clock gate that clocks only such registers (`flow/eco_clock.tcl`); the splitter sets 30 ps, which took its tree stage's port skew on the band's values from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads).
 
 ## Contents
 
