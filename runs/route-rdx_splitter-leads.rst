@@ -90,3 +90,22 @@ The lead of 30 ps was taken back after its overflow, although the lead of 45 ps 
 fewer: the overflow of one track in the west margin is not shown to come from the lead, and the kept lead is the one
 that had routed before. The worst port register at the tree stage with 45 ps is
 ``g_group[0].u_link_port.credit_returned_reg``, an input-only register 40.3 ps ahead of the mean.
+
+Detailed route
+--------------
+
+The detailed route of the kept tree (8 threads, beside the top's ECO rounds on 8 more) read 48,910 / 19,069 /
+18,825 / 5,037 / 3,042 / 2,434 / 2,156 / 2,065 violations after iterations 1 to 8 (the route before: 47,302 /
+16,889 / 15,858 / 3,162 / 1,230 / 624 / 395 after 1 to 7). It was stopped as not converging. Of the 2,065 markers
+after iteration 8, 1,874 lie at x = 0 to 20 um, the band's west end with the west port registers, their input
+buffers and their hold buffers (887 end-of-line keep-out, 563 shorts, on M2 to M4); the rest lie at x = 200 to
+280 um, the band's busiest crossing.
+
+So the west end, not the band's crossing, now limits the route, as the 30 ps lead's global route showed first. The
+tree stage's own hold report (``cts_slow.hold.txt``) times the west inputs from a reference clock at 489.4 ps at
+SS, with the register mean at 608.6 ps on the band's values; a scratch session that read the constraints in the tree
+stage's order took a reference register at 567.5 ps early arrival, near the mean. Which reference the tree stage's
+hold repair used, and how many of the west inputs' hold buffers it accounts for, was not traced in the run; it is the
+next work, before the lead or the balance are changed again.
+
+Not run: the ECO rounds, the final stage and sign-off on this tree.

@@ -428,3 +428,23 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 4,163.9
+   * - route-rdx_splitter-leads, input lead 30 ps
+     - 84a1809
+     - rdx_splitter (late port leaves brought forward, leaves balanced on the band's values)
+     - global route; stopped on overflow
+     - -63.6 at global route; -88.9 at the tree stage
+     - 
+     - -28.0 at SS, +5.9 at FF (tree stage)
+     - 29
+     - 
+     - 
+   * - route-rdx_splitter-leads
+     - 3f908b6
+     - rdx_splitter (as above, input lead 45 ps)
+     - detailed route; stopped at 2,065 violations after 8 iterations
+     - -43.8 at global route; -87.7 at the tree stage
+     - 
+     - -28.0 at SS, +5.9 at FF (tree stage)
+     - 0
+     - 2,065 after 8 iterations, 1,874 at x = 0 to 20 um
+     - 
