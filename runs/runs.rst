@@ -448,3 +448,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 2,065 after 8 iterations, 1,874 at x = 0 to 20 um
      - 
+   * - route-fritzlar_rdx-window
+     - 3f908b6, 491aa0c
+     - fritzlar_rdx (group final views, splitter tree-stage views)
+     - final; sign-off's timing checks in scratch
+     - -47.2 (final, SS); -139.1 routed before ECO; -11.4 at global route
+     - -106.8 (final)
+     - +12.7 at FF, +28.7 at SS (final)
+     - 0
+     - 0
+     - 

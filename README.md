@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database: its tree stage now brings late port leaves forward and balances them on the band's own clock wire values, which took the tree stage's port skew from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads); its detailed route stalled at the band's west end and was stopped, and its ECO rounds, final stage and sign-off have not run on that tree. The top was rebuilt on the new group's final views and the splitter's tree-stage views: routed before its ECO it reads -139.1 ps of setup at SS and -33.7 ps of hold at FF (u_group3's egress into the merge entries), its first ECO stage stopped at the 10% cap on hold buffers, and with a 20% cap it read -47.1 ps of setup and +10.1 ps of hold after its routing (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database: its tree stage now brings late port leaves forward and balances them on the band's own clock wire values, which took the tree stage's port skew from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads); its detailed route stalled at the band's west end and was stopped, and its ECO rounds, final stage and sign-off have not run on that tree. The top was rebuilt on the new group's final views and the splitter's tree-stage views: routed before its ECO it reads -139.1 ps of setup at SS and -33.7 ps of hold at FF (u_group3's egress into the merge entries), its first ECO stage stopped at the 10% cap on hold buffers, and with a 20% cap its final reads -47.2 ps of setup at SS on the merge chain (8 endpoints) and +12.7 ps of hold at FF; sign-off's timing checks on it pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer (scratch, run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -14,8 +14,8 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -166.2 ps routed without ECO (route-rdx_splitter-holdrc); top -139.1 ps routed before ECO, on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
-| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -71.2 ps at FF routed without ECO (route-rdx_splitter-holdrc); top -33.7 ps at FF routed before ECO (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
+| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -166.2 ps routed without ECO (route-rdx_splitter-holdrc); top -47.2 ps final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
+| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -71.2 ps at FF routed without ECO (route-rdx_splitter-holdrc); top +12.7 ps at FF final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,964 random; 3,992 to 4,000 for the odd-step and primed orders at F = 64 and 128 | function-window |
 | throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 816 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
@@ -26,7 +26,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | channels between partitions | at most 12 um | 11.904 um | route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | top outline | about 1.6 to 1 | 439.104 x 282.048 um (123,848 um2 against the 124,500 um2 goal), 1.56 to 1; 278.784 um tall before the splitter's band grew | route-fritzlar_rdx-east (floorplan); route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | SLVT share | at most 25% of cells | 0% in the final splitter; 0% in the placed group | tests/floorplan, route-rdx_splitter-pass and a63376b |
-| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 126.5 ps at SS routed without ECO (route-rdx_splitter-holdrc), 40.3 ps at SS at its new tree stage on the band's values (route-rdx_splitter-leads); top 73.2 ps at SS (make-signoff) | as named |
+| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 126.5 ps at SS routed without ECO (route-rdx_splitter-holdrc), 40.3 ps at SS at its new tree stage on the band's values (route-rdx_splitter-leads); top within 50 ps at every corner on the splitter's tree-stage views (route-fritzlar_rdx-window), 73.2 ps at SS in make-signoff | as named |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6, splitter on M2 to M6; top signals on M2 to M7, power on M7 to M9 | signoff-rdx_group-fifth, route-rdx_splitter-pass, route-fritzlar_rdx-pass |
 | static IR drop | 0.6% in each partition, 2.4% at the top | group 0.397% VDD, 0.387% VSS (signoff-rdx_group-fifth); splitter 0.643% VSS routed without ECO (route-rdx_splitter-holdrc); top 5.55% (38.9 mV) at the one node where sign-off draws the splitter's current, 0.82% VDD and 0.84% VSS with each partition's current along its pins (own check, make-signoff) | as named |
 | DRC, LVS | no error beyond a stock block's | group 0 DRC, LVS passes (signoff-rdx_group-fifth); splitter DRC (43 of 215 windows) and LVS pass on its route without ECO (route-rdx_splitter-holdrc); top 8 markers in the splitter's area, no routing violation, LVS passes (make-signoff) | as named |
@@ -75,8 +75,8 @@ The incremental global routes after each repair may leave congestion at the spli
 ## Open items
 
 - The splitter (44,036 cells) has no final database. Its tree stage now brings late port leaves forward and balances its port leaves on the band's own clock wire values (port skew 40.3 ps at SS at the tree stage, global route -43.8 ps without overflow), but its detailed route stalled at 2,065 violations after 8 iterations, 1,874 of them at the band's west end among the west port registers, their input buffers and their hold buffers, and was stopped (run route-rdx_splitter-leads). The tree stage's hold report times the west inputs from a reference clock 119 ps ahead of the register mean; whether its hold repair does the same was not traced. On the tree before, the route stage reached 0 violations after 30 iterations, and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc); the first ECO round's reroute of the whole band had not converged after 16 iterations on the route before that. The splitter's ECO now keeps BUFx2 and BUFx3 out of its slew repair, as the top's does; it has not run.
-- The top, rebuilt on the new group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window): routed before ECO -139.1 ps setup at SS along the merge chain into the east registers and -33.7 ps hold at FF from u_group3's egress into the merge entries; its first ECO stage stopped at the 10% cap on hold buffers, and with 20% the stage read -47.1 ps setup and +10.1 ps hold after its routing. The merge chain carries about 900 ps of data across the four merge queues and is the 5% derate on the unshared parts of long launch and capture clock paths (run route-fritzlar_rdx-kept). The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
-- The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the splitter and the top have not been timed in shift since that change.
+- The top, rebuilt on the new group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window): routed before ECO -139.1 ps setup at SS along the merge chain into the east registers and -33.7 ps hold at FF from u_group3's egress into the merge entries; its first ECO stage stopped at the 10% cap on hold buffers; with 20% the final reads -47.2 ps setup at SS (8 endpoints) and +12.7 ps hold at FF, and sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer. The merge chain carries about 900 ps of data across the four merge queues and is the 5% derate on the unshared parts of long launch and capture clock paths (run route-fritzlar_rdx-kept). The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
+- The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window), and the splitter has not been timed in shift since that change.
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
 - A key order built against the bank layout brings a group to 816 tuples per 1,000 cycles, and keys of one or two fine partitions to 667 (run function-window). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reached 1,429 and 1,334 in the cycle model `model/rdx_cycle.py` (run function-partitions); it is not built.
