@@ -288,6 +288,15 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# a level may take out the hold buffers that the repair left in excess, and repair again on new estimates
+# (HOLD_TRIM, flow/hold_trim.tcl)
+if {[info exists ::env(HOLD_TRIM)] && $::env(HOLD_TRIM) ne ""} {
+  source $::env(FLOW_DIR)/hold_trim.tcl
+  if {[hold_trim::trim 10.0 {slow fast}]} {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  }
+}
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 detailed_placement

@@ -46,7 +46,13 @@ PORT_INPUT_LEAD := 45
 # leaves whose port registers arrive more than 30 ps after the mean are brought forward (flow/cts.tcl): link 1's
 # registers at 69.7 ps after the mean behind their gate, and three leaves of the west port registers at 61 to 90 ps
 PORT_LATE_LIMIT := 30
-CTS_INPUTS := flow/eco_clock.tcl
+CTS_INPUTS := flow/eco_clock.tcl flow/hold_trim.tcl
+
+# hold repair gave 390 of the 518 west inputs a second HB4xp67, which left their hold slack at FF at 47 ps (median)
+# against the 10 ps margin; 1,387 of the tree stage's 4,657 hold buffers stood in the band's west 20 um, where the
+# detailed route stalled. the excess is taken out again after the repair (flow/hold_trim.tcl): 108 went in the tree
+# stage's session, which left 1,294 in the west 20 um (run route-rdx_splitter-trim)
+HOLD_TRIM := 1
 
 # clock wires longer than 100 um get a repeater (207 um by default). on trees with the input lead the band's long
 # leaf inputs (the radix clock's leaf of the coarse index registers, 218.8 ps, and leaf_33 of the ungated registers,
