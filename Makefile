@@ -20,6 +20,8 @@ PDN_M6_PITCH :=
 CTS_INPUTS :=
 PORT_LATE_LIMIT :=
 HOLD_TRIM :=
+WEST_PADDING :=
+PROPAGATE_FIRST :=
 include flow/levels/$(LEVEL).mk
 
 OUT := build/$(LEVEL)
@@ -29,7 +31,7 @@ RTL_FILES ?= $(RTL_$(LEVEL))
 export LEVEL OUT THREADS PLATFORM TECH_LEF CELL_LEFS RC_FILE SITE TAP_CELL DONT_USE_CELLS
 export FLOW_DIR := flow
 export SCAN_ENABLE := scan_en
-export SCAN_CHAINS SCAN_ORDER SCAN_END PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT PDN_M6_PITCH PORT_INPUT_LEAD PORT_LATE_LIMIT CLOCK_MAX_WIRE HOLD_TRIM
+export SCAN_CHAINS SCAN_ORDER SCAN_END PLACE_DENSITY GLOBAL_PLACE_ARGS FLOORPLAN_HOOK SPLITTER_ANCHORS ROUTING_LAYERS CLOCK_LAYERS MAX_FANOUT PDN_M6_PITCH PORT_INPUT_LEAD PORT_LATE_LIMIT CLOCK_MAX_WIRE HOLD_TRIM WEST_PADDING PROPAGATE_FIRST
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export PDN_SCRIPT := $(PDN)
@@ -222,7 +224,7 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" \
 	$(STAMP) $(OUT)/4_cts.stamp --log $(OUT)/logs/4_cts.log --outputs $@ \
 	  --inputs $< $(CTS_SCRIPT) $(CTS_INPUTS) flow/wire_rc.tcl $(LEVEL_WIRE_RC) flow/port_clock.tcl $(FLOW_SCRIPTS) $(TIMING) $(CELL_LIBS_FF) \
-	  $(if $(PORT_INPUT_LEAD)$(CLOCK_MAX_WIRE)$(PORT_LATE_LIMIT),--values "input lead: $(PORT_INPUT_LEAD)" "clock wire: $(CLOCK_MAX_WIRE)" $(if $(PORT_LATE_LIMIT),"late limit: $(PORT_LATE_LIMIT)") $(if $(HOLD_TRIM),"hold trim: $(HOLD_TRIM)")) \
+	  $(if $(PORT_INPUT_LEAD)$(CLOCK_MAX_WIRE)$(PORT_LATE_LIMIT),--values "input lead: $(PORT_INPUT_LEAD)" "clock wire: $(CLOCK_MAX_WIRE)" $(if $(PORT_LATE_LIMIT),"late limit: $(PORT_LATE_LIMIT)") $(if $(HOLD_TRIM),"hold trim: $(HOLD_TRIM)") $(if $(WEST_PADDING),"west padding: $(WEST_PADDING)")) \
 	  -- $(OPENROAD) -no_init -no_splash -exit $(CTS_SCRIPT)
 	$(call corner_report,cts,4_cts.odb,placement,SS)
 	$(call corner_report,cts,4_cts.odb,placement,FF)

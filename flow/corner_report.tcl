@@ -18,9 +18,11 @@ if {$::env(REPORT_PARASITICS) eq "extracted"} {
   proc estimate_parasitics {args} {}
 } else {
   # the wire rc that the tree and the repairs use, matched to extraction. the platform's M5 values on the clock read
-  # the splitter's tree up to 100 ps worse than the stage that built it (run route-rdx_splitter-gate).
+  # the splitter's tree up to 100 ps worse than the stage that built it (run route-rdx_splitter-gate). the clock is
+  # propagated first, since the estimate leaves an ideal clock's nets without wires.
   source $::env(FLOW_DIR)/wire_rc.tcl
   routed_clock_wire_rc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 

@@ -288,20 +288,35 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-# a level may take out the hold buffers that the repair left in excess, and repair again on new estimates
-# (HOLD_TRIM, flow/hold_trim.tcl)
-if {[info exists ::env(HOLD_TRIM)] && $::env(HOLD_TRIM) ne ""} {
-  source $::env(FLOW_DIR)/hold_trim.tcl
-  if {[hold_trim::trim 10.0 {slow fast}]} {
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-  }
-}
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# a level may give the cells near its west edge a site of padding on each side (WEST_PADDING, in um from the core's
+# west edge). the hold buffers legalized beside the splitter's west port registers packed the band's west 4 to 12 um
+# to 90% and more of its area, among 40 to 60% further east, and the detailed router stalled there
+if {[info exists ::env(WEST_PADDING)] && $::env(WEST_PADDING) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set west_limit [expr {[[$block getCoreArea] xMin] + $::env(WEST_PADDING) * $dbu}]
+  set crowded {}
+  foreach cell [get_cells *] {
+    set instance [sta::sta_to_db_inst $cell]
+    if {![[$instance getMaster] isBlock] && [lindex [$instance getLocation] 0] < $west_limit} {
+      lappend crowded $cell
+    }
+  }
+  set_placement_padding -instances $crowded -left 1 -right 1
+  puts "west padding: [llength $crowded] cells within $::env(WEST_PADDING) um of the west edge"
+}
 detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
 
 write_db $::env(OUT)/4_cts.odb
+
+# a level may take out the hold buffers that the repair left in excess (HOLD_TRIM). this session's hold reads the
+# splitter's west inputs 17 ps or more short of the same database read fresh, and a fresh session of its own finds
+# the excess as sign-off will see it (flow/hold_trim_session.tcl)
+if {[info exists ::env(HOLD_TRIM)] && $::env(HOLD_TRIM) ne ""} {
+  exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_DIR)/hold_trim_session.tcl >@ stdout 2>@ stderr
+}

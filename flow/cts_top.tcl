@@ -362,10 +362,23 @@ set target 0.0
 dict for {branch pins} $branches {
   set target [expr {max($target, [mean_arrival $pins])}]
 }
+# the west merge slice's arbitration registers launch the longest run of the merge chain, across the merge band and
+# down the east register column, so their gate stops 80 ps ahead of the others. routed, that path missed setup by
+# 47.2 ps at SS, 28.2 ps of it the derates on unshared launch and capture branches, while the slice's own inputs kept
+# 128 ps. the other slices reach the east registers too soon at FF for such a lead (run route-fritzlar_rdx-merge)
+set west_gate ""
+dict for {branch pins} $branches {
+  set x [lindex [[$block findInst $branch] getLocation] 0]
+  if {[string match "*u_arbitration_gate*" $branch] && ($west_gate eq "" || $x < $west_x)} {
+    set west_gate $branch
+    set west_x $x
+  }
+}
 set items {}
 dict for {branch pins} $branches {
+  set lead [expr {$branch eq $west_gate ? 80.0 : 10.0}]
   lappend items [list $branch [list mean_arrival $pins] [list delay_pin [[$block findInst $branch] findITerm CLK]] \
-    [expr {$target - 10.0}]]
+    [expr {$target - $lead}]]
 }
 set added [grow $items 16]
 dict for {branch pins} $branches {

@@ -5,6 +5,15 @@ source $::env(FLOW_DIR)/report.tcl
 load_stage $::env(OUT)/4_cts.odb
 source $::env(FLOW_DIR)/wire_rc.tcl
 routed_clock_wire_rc
+
+# the placement estimate leaves the nets of an ideal clock without wires, and the port budgets' reference pin is then
+# taken on a clock without them: on the splitter's tree stage the register mean read 328 ps at SS that way against
+# 609 ps with its wires, and at the top east_ready_reg, taken as the reference, stood 160 ps after the mean once the
+# global route's parasitics were read (run route-rdx_splitter-trim). a level may propagate its clock before the
+# estimate (PROPAGATE_FIRST). the group's route stage, signed off, reads its constraints on the ideal clock's estimate
+if {[info exists ::env(PROPAGATE_FIRST)] && $::env(PROPAGATE_FIRST) ne ""} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

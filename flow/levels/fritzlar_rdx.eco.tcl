@@ -7,11 +7,15 @@
 # -56.1 ps at worst. launch and capture clocks part at the fifth trunk buffer, and the 5% derates on their unshared
 # 390 ps or so take about 40 ps. the three registers sat 15 to 26 ps ahead of the register mean, and their own inputs
 # kept 195 to 242 ps of setup slack (run route-fritzlar_rdx-spans).
-# a register that launches a setup miss and is clocked later than 110 ps ahead of the mean gets a tap that brings it
+# a register that launches a setup miss and is clocked later than 140 ps ahead of the mean gets a tap that brings it
 # there, if its inputs keep 10 ps of setup slack after it; hold repair follows in the same round. with 90 ps the
 # tapped chain_out_valid_reg stood 80 ps ahead of the mean after both rounds and still launched the three worst
 # misses (-8.6 ps at SS), its inputs at 163 ps of setup slack (run route-fritzlar_rdx-spans).
-set ::eco_launch_limit -110.0
+# on the final database of run route-fritzlar_rdx-window, three buffers taken out of the west merge slice's
+# arbitration branch and two out of chain_out_valid_reg's tap met the eight worst endpoints (+3.1 ps at SS), with hold
+# at FF from that register at 14.1 ps; the register then stood about 139 ps ahead of the mean (scratch session, run
+# route-fritzlar_rdx-merge). the tree stage now gives that branch its lead (flow/cts_top.tcl)
+set ::eco_launch_limit -140.0
 
 # hold to 15 ps: each round routes the whole top again (::eco_full_route), and the second round's repairs to 5 ps came
 # out at -5.9 ps at FF after its routing, from u_group3's egress into the merge entries of queue 3 (run

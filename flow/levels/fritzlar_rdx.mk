@@ -35,3 +35,6 @@ GLOBAL_ROUTE_TCL := flow/global_route_top.tcl
 .PHONY: bumps
 bumps: build/fritzlar_rdx/2_floorplan.odb
 	$(OPENROAD) -python -exit flow/bumps.py $< --write
+
+# the route stage propagates the clock before its first estimate (flow/global_route.tcl)
+PROPAGATE_FIRST := 1

@@ -46,16 +46,25 @@ PORT_INPUT_LEAD := 45
 # leaves whose port registers arrive more than 30 ps after the mean are brought forward (flow/cts.tcl): link 1's
 # registers at 69.7 ps after the mean behind their gate, and three leaves of the west port registers at 61 to 90 ps
 PORT_LATE_LIMIT := 30
-CTS_INPUTS := flow/eco_clock.tcl flow/hold_trim.tcl
+CTS_INPUTS := flow/eco_clock.tcl flow/hold_trim.tcl flow/hold_trim_session.tcl
 
-# hold repair gave 390 of the 518 west inputs a second HB4xp67, which left their hold slack at FF at 47 ps (median)
-# against the 10 ps margin; 1,387 of the tree stage's 4,657 hold buffers stood in the band's west 20 um, where the
-# detailed route stalled. the excess is taken out again after the repair (flow/hold_trim.tcl): 108 went in the tree
-# stage's session, which left 1,294 in the west 20 um (run route-rdx_splitter-trim)
+# hold repair gave 390 of the 518 west inputs two or more HB4xp67, which left their hold slack at FF at 47 ps
+# (median) against the 10 ps margin; 1,387 of the tree stage's 4,657 hold buffers stood in the band's west 20 um,
+# where the detailed route stalled. the excess is taken out again in a fresh session after the tree stage
+# (flow/hold_trim.tcl, flow/hold_trim_session.tcl): 492 went and the repair after it added 119, which left 4,195
+# hold buffers, 843 of them in the west 20 um (run route-rdx_splitter-trim)
 HOLD_TRIM := 1
+
+# the tree stage's hold buffers packed the west 4 to 12 um to 90 to 104% of its area (4 um bins) against 40 to 60%
+# further east, and the detailed route's markers stood there. with a site of padding on each side of every cell in
+# the west 24 um the peak bins read 78 to 91% in a scratch legalization of that tree (run route-rdx_splitter-trim)
+WEST_PADDING := 24
 
 # clock wires longer than 100 um get a repeater (207 um by default). on trees with the input lead the band's long
 # leaf inputs (the radix clock's leaf of the coarse index registers, 218.8 ps, and leaf_33 of the ungated registers,
 # 243.5 ps to link3_valid_reg) put global-route setup at -152.5 ps (-282.5 ps with the far-leaf repair); with 100 um
 # it reads -108.3 ps, with no overflow (run route-rdx_splitter-west)
 CLOCK_MAX_WIRE := 100
+
+# the route stage propagates the clock before its first estimate (flow/global_route.tcl)
+PROPAGATE_FIRST := 1
