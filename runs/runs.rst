@@ -458,3 +458,33 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0
      - 
+   * - route-rdx_splitter-trim, trim in the tree stage's session
+     - 1c0ac08
+     - rdx_splitter (hold buffers trimmed in the tree stage's session)
+     - detailed route; stopped after 2 iterations (48,402, 19,511)
+     - -86.1 at global route
+     - 
+     - 
+     - 0
+     - 19,511 after 2 iterations, 3,310 at x = 0 to 20 um
+     - 
+   * - route-rdx_splitter-trim
+     - 202987d
+     - rdx_splitter (trim in a fresh session, west 24 um padded, clock propagated before the route stage's estimate)
+     - detailed route; running at landing
+     - -39.7 at global route; -65.8 at the tree stage
+     - 
+     - +11.8 at SS, +9.9 at FF (tree stage)
+     - 23 (allowed 30)
+     - 57,355 after the first iteration
+     - 
+   * - route-fritzlar_rdx-merge
+     - 202987d
+     - fritzlar_rdx (group final views, splitter tree-stage views of route-rdx_splitter-leads), 6 threads
+     - ECO, first stage's second pass running at landing
+     - -29.3 after the first ECO pass; -124.2 routed before ECO; +10.1 at global route
+     - 
+     - -23.1 after the first ECO pass, worst of SS and FF
+     - 0
+     - 0 after each detailed route
+     - 

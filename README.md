@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database: its tree stage now brings late port leaves forward and balances them on the band's own clock wire values, which took the tree stage's port skew from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads); its detailed route stalled at the band's west end and was stopped, and its ECO rounds, final stage and sign-off have not run on that tree. The top was rebuilt on the new group's final views and the splitter's tree-stage views: routed before its ECO it reads -139.1 ps of setup at SS and -33.7 ps of hold at FF (u_group3's egress into the merge entries), its first ECO stage stopped at the 10% cap on hold buffers, and with a 20% cap its final reads -47.2 ps of setup at SS on the merge chain (8 endpoints) and +12.7 ps of hold at FF; sign-off's timing checks on it pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer (scratch, run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. Its detailed route had stalled at the band's west end, where the tree stage's hold buffers packed the west 4 to 12 um to 90% and more of the area; its tree stage now takes the excess hold buffers out again in a fresh session and pads the cells of the west 24 um (4,195 hold buffers, 843 of them in the west 20 um, against 4,568 and 1,387), and its global route reads -39.7 ps with 23 gcells one track over (run route-rdx_splitter-trim); that detailed route was running at landing, and its ECO rounds, final stage and sign-off have not run. The route stages of the splitter and the top now propagate the clock before their first estimate, since the port budgets' reference pin had been taken on a clock without wires. The top was rebuilt on the group's final views and the splitter's tree-stage views with a port buffer on `scan_en` and an 80 ps lead for the west merge slice's arbitration registers (run route-fritzlar_rdx-merge): routed before ECO it reads -124.2 ps (-139.1 ps before), and -29.3 ps after the first ECO pass (-37.5 ps before); its ECO was running at landing. The top's last final, on the earlier settings, reads -47.2 ps of setup at SS on the merge chain and +12.7 ps of hold at FF (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -74,8 +74,8 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. Its tree stage now brings late port leaves forward and balances its port leaves on the band's own clock wire values (port skew 40.3 ps at SS at the tree stage, global route -43.8 ps without overflow), but its detailed route stalled at 2,065 violations after 8 iterations, 1,874 of them at the band's west end among the west port registers, their input buffers and their hold buffers, and was stopped (run route-rdx_splitter-leads). The tree stage's hold report times the west inputs from a reference clock 119 ps ahead of the register mean; whether its hold repair does the same was not traced. On the tree before, the route stage reached 0 violations after 30 iterations, and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc); the first ECO round's reroute of the whole band had not converged after 16 iterations on the route before that. The splitter's ECO now keeps BUFx2 and BUFx3 out of its slew repair, as the top's does; it has not run.
-- The top, rebuilt on the new group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window): routed before ECO -139.1 ps setup at SS along the merge chain into the east registers and -33.7 ps hold at FF from u_group3's egress into the merge entries; its first ECO stage stopped at the 10% cap on hold buffers; with 20% the final reads -47.2 ps setup at SS (8 endpoints) and +12.7 ps hold at FF, and sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer. The merge chain carries about 900 ps of data across the four merge queues and is the 5% derate on the unshared parts of long launch and capture clock paths (run route-fritzlar_rdx-kept). The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
+- The splitter (44,036 cells) has no final database. The detailed route of the tree with late port leaves stalled at 2,065 violations after 8 iterations, 1,874 of them in the band's west 20 um (run route-rdx_splitter-leads), where the tree stage's hold buffers had packed the west 4 to 12 um to 90 to 104% of the area. Its hold repair gave 390 of the 518 west inputs two or more HB4xp67 (47.4 ps of hold slack at FF, median, read fresh). The tree stage now trims the excess in a fresh session and pads the west 24 um (run route-rdx_splitter-trim): 4,195 hold buffers, 843 in the west 20 um, global route -39.7 ps with 23 gcells one horizontal track over, which the detailed route is allowed to take; that route read 57,355 violations after its first iteration and was running at landing. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found. On an earlier tree the route stage reached 0 violations and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc). The splitter's ECO keeps BUFx2 and BUFx3 out of its slew repair; it has not run on the current trees.
+- The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer. The place stage now buffers `scan_en`, and the tree stage gives the west merge slice's arbitration gate an 80 ps lead, which met the 8 endpoints (+3.1 ps) with the ECO's launch tap in a scratch session on that final. The top built with both (run route-fritzlar_rdx-merge) reads -124.2 ps routed before ECO and -29.3 ps setup with -23.1 ps hold after its first ECO pass, from the merge chain's weak AO21 gates between slices; its ECO was running at landing, and neither its final nor sign-off's checks on it were read. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window), and the splitter has not been timed in shift since that change.
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
