@@ -90,4 +90,5 @@ With the clock propagated first, the tree stage's reports read setup -65.8 ps at
 The detailed route of the padded tree read 57,355 violations after its first iteration, against 48,402 and 48,910
 in the two routes before, and was running at landing. Not run on this tree: the rest of the detailed route, the ECO
 rounds, the final stage and sign-off. The tree stage's port skew report (40.3 ps at SS, 27.2 ps at FF) is written
-before the trim and the padding, which move no clock buffer.
+before the trim and the padding, and the padding can move the west end's clock buffers by a few sites, so port skew
+was not measured on the padded tree.
