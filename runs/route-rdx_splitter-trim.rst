@@ -87,8 +87,11 @@ route before it had (48,910 and 19,069), and was stopped for the padded tree.
 With the clock propagated first, the tree stage's reports read setup -65.8 ps at SS and hold +11.8 ps at SS and
 +9.9 ps at FF, where they had read -87.9 ps and -13.3 ps at SS.
 
-The detailed route of the padded tree read 57,355 violations after its first iteration, against 48,402 and 48,910
-in the two routes before, and was running at landing. Not run on this tree: the rest of the detailed route, the ECO
+The detailed route of the padded tree read 57,355 and 21,112 violations after its first two iterations, against
+48,402 and 19,511 on the tree trimmed in its own session, and was running at landing. After the second iteration
+5,345 of its 20,856 markers lay in the west 20 um, against 3,310 of 19,511 on that tree. The padding spreads the west
+cells into x = 10 to 20 um, where the global route had overflowed, so the next tree keeps the fresh-session trim and
+narrows or drops the padding. Not run on this tree: the rest of the detailed route, the ECO
 rounds, the final stage and sign-off. The tree stage's port skew report (40.3 ps at SS, 27.2 ps at FF) is written
 before the trim and the padding, and the padding can move the west end's clock buffers by a few sites, so port skew
 was not measured on the padded tree.

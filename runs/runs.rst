@@ -476,7 +476,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - +11.8 at SS, +9.9 at FF (tree stage)
      - 23 (allowed 30)
-     - 57,355 after the first iteration
+     - 21,112 after 2 iterations, 5,345 at x = 0 to 20 um
      - 
    * - route-fritzlar_rdx-merge
      - 202987d

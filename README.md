@@ -74,7 +74,7 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. The detailed route of the tree with late port leaves stalled at 2,065 violations after 8 iterations, 1,874 of them in the band's west 20 um (run route-rdx_splitter-leads), where the tree stage's hold buffers had packed the west 4 to 12 um to 90 to 104% of the area. Its hold repair gave 390 of the 518 west inputs two or more HB4xp67 (47.4 ps of hold slack at FF, median, read fresh). The tree stage now trims the excess in a fresh session and pads the west 24 um (run route-rdx_splitter-trim): 4,195 hold buffers, 843 in the west 20 um, global route -39.7 ps with 23 gcells one horizontal track over, which the detailed route is allowed to take; that route read 57,355 violations after its first iteration and was running at landing. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found. On an earlier tree the route stage reached 0 violations and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc). The splitter's ECO keeps BUFx2 and BUFx3 out of its slew repair; it has not run on the current trees.
+- The splitter (44,036 cells) has no final database. The detailed route of the tree with late port leaves stalled at 2,065 violations after 8 iterations, 1,874 of them in the band's west 20 um (run route-rdx_splitter-leads), where the tree stage's hold buffers had packed the west 4 to 12 um to 90 to 104% of the area. Its hold repair gave 390 of the 518 west inputs two or more HB4xp67 (47.4 ps of hold slack at FF, median, read fresh). The tree stage now trims the excess in a fresh session and pads the west 24 um (run route-rdx_splitter-trim): 4,195 hold buffers, 843 in the west 20 um, global route -39.7 ps with 23 gcells one horizontal track over, which the detailed route is allowed to take; that route read 21,112 violations after two iterations, 5,345 of them in the west 20 um against 3,310 on the tree trimmed without padding, and was running at landing, so the next tree narrows or drops the padding. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found. On an earlier tree the route stage reached 0 violations and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc). The splitter's ECO keeps BUFx2 and BUFx3 out of its slew repair; it has not run on the current trees.
 - The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer. The place stage now buffers `scan_en`, and the tree stage gives the west merge slice's arbitration gate an 80 ps lead, which met the 8 endpoints (+3.1 ps) with the ECO's launch tap in a scratch session on that final. The top built with both (run route-fritzlar_rdx-merge) reads -124.2 ps routed before ECO and -29.3 ps setup with -23.1 ps hold after its first ECO pass, from the merge chain's weak AO21 gates between slices; its ECO was running at landing, and neither its final nor sign-off's checks on it were read. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window), and the splitter has not been timed in shift since that change.
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
