@@ -41,6 +41,7 @@
       "rtl/rdx_splitter_link_port.sv",
       "rtl/rdx_splitter.sv",
       "rtl/rdx_reset_sync.sv",
+      "rtl/rdx_merge_valid_copy.sv",
       "rtl/rdx_merge_queue.sv",
       "rtl/rdx_merge_arbiter.sv",
       "rtl/rdx_merge.sv",

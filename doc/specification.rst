@@ -145,7 +145,7 @@ Merge
      - east register
      - drives the east port from the east end of the merge band
 
-Each group's entries and arbitration register form a slice (``rdx_merge_queue``) that lies over its group in the merge band. The slices are chained from ``u_group0`` to ``u_group3``: each ORs its masked beat of 527 bits (valid, kind, partition, lane valids and data) into the bus from the west, and the east register takes the bus at the east end. At most one beat is valid in a cycle, which each slice asserts, so the OR is a select. Any cut of the merge band is crossed by one bus, where an OR of four registers at the east end would draw four buses of 512 data bits along it. The slices are kept as modules through synthesis, so that the chain keeps one gate a bit in each slice. The chain is combinational between the arbitration register and the east register, so the egress path keeps its 4 cycles.
+Each group's entries and arbitration register form a slice (``rdx_merge_queue``) that lies over its group in the merge band. The slices are chained from ``u_group0`` to ``u_group3``: each ORs its masked beat of 527 bits (valid, kind, partition, lane valids and data) into the bus from the west, and the east register takes the bus at the east end. At most one beat is valid in a cycle, which each slice asserts, so the OR is a select. Any cut of the merge band is crossed by one bus, where an OR of four registers at the east end would draw four buses of 512 data bits along it. The slices are kept as modules through synthesis, so that the chain keeps one gate a bit in each slice. The masks of a slice's 512 data bits take their valid from 32 copies of the arbitration valid register (``rdx_merge_valid_copy``), 16 bits a copy, which are kept as modules too so that synthesis does not merge them: from one register the valid reached the masks through two levels of fanout buffers, 207 ps of the chain's cycle on the routed top (run route-fritzlar_rdx-merge). The chain is combinational between the arbitration register and the east register, so the egress path keeps its 4 cycles.
 
 The merge places the group number above the fine index to form ``east_partition``. A flush done word stays at the head of the entries of its group, and that group leaves arbitration until all four heads hold one. The four are then removed together and one flush done beat is sent with the flush count. No line from behind a flush can pass its flush done beat, and two flushes give two beats.
 

@@ -18,10 +18,6 @@ set_global_routing_layer_adjustment M6 0.0
 # (flow/levels/rdx_splitter.eco.tcl), so the detailed route goes on down to -100 ps.
 set ::detailed_route_setup_floor -100
 
-# with the cells of the west 24 um padded at the tree stage (WEST_PADDING), the stage's global route left 24 gcells
-# at x = 10 to 20 um one horizontal track over (run route-rdx_splitter-trim). the detailed router takes such a residue
-set ::detailed_route_overflow 30
-
 # repeaters one site apart
 # the slew and setup repairs of this stage put their repeaters beside the crossing bus's, in columns: with them
 # abutting, the global router detoured the bus's nets around the columns (a 51.8 um net given 319.8 um of guides,

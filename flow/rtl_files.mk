@@ -8,7 +8,7 @@ RTL_SPLITTER := rtl/rdx_splitter_west_port.sv rtl/rdx_splitter_config.sv rtl/rdx
   rtl/rdx_splitter_hash_stage.sv rtl/rdx_splitter_west_buffer.sv rtl/rdx_splitter_distribution.sv \
   rtl/rdx_splitter_dispatch.sv rtl/rdx_splitter_word_queue.sv rtl/rdx_splitter_link_port.sv rtl/rdx_splitter.sv
 
-RTL_TOP := rtl/rdx_reset_sync.sv rtl/rdx_merge_queue.sv rtl/rdx_merge_arbiter.sv rtl/rdx_merge.sv rtl/fritzlar_rdx.sv
+RTL_TOP := rtl/rdx_reset_sync.sv rtl/rdx_merge_valid_copy.sv rtl/rdx_merge_queue.sv rtl/rdx_merge_arbiter.sv rtl/rdx_merge.sv rtl/fritzlar_rdx.sv
 
 RTL_rdx_group := $(RTL_COMMON) $(RTL_GROUP)
 RTL_rdx_splitter := $(RTL_COMMON) $(RTL_SPLITTER)

@@ -58,6 +58,7 @@ module rdx_merge_queue #(
   logic entry1_clk;
   logic arbitration_clk;
   logic arbitration_valid;
+  logic [31:0] data_valid;
   logic [1:0] arbitration_kind;
   logic [3:0] arbitration_lane_valid;
   logic [FINE_WIDTH-1:0] arbitration_fine;
@@ -149,7 +150,17 @@ module rdx_merge_queue #(
   assign beat_kind = {2{arbitration_valid}} & arbitration_kind;
   assign beat_partition = {PARTITION_WIDTH{arbitration_valid}} & {2'(GROUP), arbitration_fine};
   assign beat_lane_valid = {4{arbitration_valid}} & arbitration_lane_valid;
-  assign beat_data = {512{arbitration_valid}} & arbitration_data;
+
+  // the data's masks take their valid from 32 copies of the register, 16 bits a copy
+  for (genvar copy = 0; copy < 32; copy++) begin : g_data_valid
+    rdx_merge_valid_copy u_copy (
+      .clk(clk),
+      .rst_n(rst_n),
+      .line_grant(line_grant),
+      .arbitration_valid(data_valid[copy])
+    );
+    assign beat_data[16*copy +: 16] = {16{data_valid[copy]}} & arbitration_data[16*copy +: 16];
+  end
 
   // chain toward the east end: the beat joins the bus from the slices to the west. At most one
   // arbitration register is valid in a cycle, so an OR is enough.
@@ -193,6 +204,7 @@ module rdx_merge_queue #(
       assert (!(line_grant && !line_waiting));
       assert (!(flush_grant && !flush_waiting));
       assert (!(chain_in_valid && arbitration_valid));
+      assert (data_valid == {32{arbitration_valid}});
     end
   end
 

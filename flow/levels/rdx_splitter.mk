@@ -56,9 +56,9 @@ CTS_INPUTS := flow/eco_clock.tcl flow/hold_trim.tcl flow/hold_trim_session.tcl
 HOLD_TRIM := 1
 
 # the tree stage's hold buffers packed the west 4 to 12 um to 90 to 104% of its area (4 um bins) against 40 to 60%
-# further east, and the detailed route's markers stood there. with a site of padding on each side of every cell in
-# the west 24 um the peak bins read 78 to 91% in a scratch legalization of that tree (run route-rdx_splitter-trim)
-WEST_PADDING := 24
+# further east. a site of padding on each side of every cell in the west 24 um (WEST_PADDING := 24) spread them into
+# x = 10 to 20 um, where the global route then overflowed in 23 gcells, and the detailed route read 5,345 markers in
+# the west 20 um after two iterations against 3,310 without it (run route-rdx_splitter-trim): no padding
 
 # clock wires longer than 100 um get a repeater (207 um by default). on trees with the input lead the band's long
 # leaf inputs (the radix clock's leaf of the coarse index registers, 218.8 ps, and leaf_33 of the ungated registers,
