@@ -341,7 +341,7 @@ Throughput
 
 With a sender that fills every beat and the downstream returning each credit in the cycle after its beat, the engine must pass at least 3,800 tuples per 1,000 cycles when keys spread evenly over all partitions, and at least 1,000 per 1,000 cycles when every key falls in one group. Both minimums apply to random keys and, with hashing disabled, to regular orders. Over all partitions these are keys that count up by a fixed odd step, with or without a priming that first gives some partitions a few tuples. In one group they are keys that step through its fine partitions with any fixed stride, odd or even, that reaches at least four of them, or step through all of them after such a priming.
 
-A group falls below 1,000 per 1,000 cycles for keys of one fine partition (667), for keys of two fine partitions at stride F/2 (667) and for an order built against its bank layout (816), measured at F = 64 in run function-window. The last order first gives each fine partition the number of tuples that brings its next slot into the same bank as every other partition's, and then steps through all of them, so every tuple of a round goes to one bank.
+A group falls below 1,000 per 1,000 cycles for keys of one fine partition (667) and for keys of two fine partitions at stride F/2 (667), measured at F = 64 in run function-window, and for an order built against its bank layout (813 at F = 64 and 806 at F = 128, the steady rate over 30,000 cycles in run function-aligned). The last order first gives each fine partition the number of tuples that brings its next slot into the same bank as every other partition's, and then steps through all of them, so every tuple of a round goes to one bank.
 
 Capacity
 --------

@@ -488,3 +488,13 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0 after each detailed route
      - 
+   * - function-aligned
+     - 5466a4c
+     - rdx_group (RTL, scratch copy of the bench at F = 64 and 128)
+     - simulation; order built against the bank layout 812.8 (F = 64) and 806.3 (F = 128) tuples per 1,000 cycles over 30,000 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

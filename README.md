@@ -17,7 +17,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -166.2 ps routed without ECO (route-rdx_splitter-holdrc); top -47.2 ps final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
 | hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -71.2 ps at FF routed without ECO (route-rdx_splitter-holdrc); top +12.7 ps at FF final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,964 random; 3,992 to 4,000 for the odd-step and primed orders at F = 64 and 128 | function-window |
-| throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 816 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window |
+| throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 813 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window, function-aligned |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
 | egress latency, every group | at most 6 cycles (4 specified) | 4 | function-top (tests/latency), again after the merge chain |
 | `FINE_PARTITIONS` | 32 to 128, group nearest 22,000 cells | 64 | first-synthesis |
@@ -79,6 +79,6 @@ The incremental global routes after each repair may leave congestion at the spli
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window), and the splitter has not been timed in shift since that change.
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
-- A key order built against the bank layout brings a group to 816 tuples per 1,000 cycles, and keys of one or two fine partitions to 667 (run function-window). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reached 1,429 and 1,334 in the cycle model `model/rdx_cycle.py` (run function-partitions); it is not built.
+- A key order built against the bank layout brings a group to 813 tuples per 1,000 cycles at F = 64 and 806 at F = 128 (run function-aligned), and keys of one or two fine partitions to 667 (run function-window). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reached 1,429 and 1,334 in the cycle model `model/rdx_cycle.py` (run function-partitions); it is not built.
 - A group reads the lowest-numbered full line first, so under slow credits and continuing traffic to lower-numbered partitions a full line can wait without bound (run function-window).
 - One splitter control mutant survives (data mutants 30 of 30, control 19 of 20, run function-links): the link registers' clock enable in reset stuck off, which leaves kind and slot_valid uncleared while valid is low, where the interface gives them no meaning. The bench's check of the four link words kills the other.
