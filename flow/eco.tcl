@@ -184,6 +184,12 @@ if {[info exists ::eco_hold_buffer_percent]} {
   set hold_buffer_percent $::eco_hold_buffer_percent
 }
 
+# setup is repaired to 5 ps on the round's estimates, or to a level's own margin (::eco_setup_margin, ps)
+set setup_margin 5
+if {[info exists ::eco_setup_margin]} {
+  set setup_margin $::eco_setup_margin
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   set before [signal_nets]
   set placed [instance_places]
@@ -224,7 +230,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use {HB*xp67_ASAP7_75t_*}
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
   # only new and resized cells are legalized. the others are locked for the step and placed again after it.
   set locked {}

@@ -44,3 +44,19 @@ set ::eco_full_route 1
 # to -200 ps so that its layout and sign-off figures exist; the misses stay open until the tree is balanced on
 # those estimates.
 set ::detailed_route_setup_floor -200
+
+# the merge chain's links are a bus of 527 bits across the merge band. routed and extracted, 909 links of 40 um and
+# more carried 1.20 times the wire capacitance that the global route's estimate gave them (median; 0.230 against
+# 0.193 fF per um of their pins' span, 1.42 at the 90th percentile), and setup along the chain read +10.1 ps at
+# global route and -173.0 ps routed (run route-fritzlar_rdx-copies). the platform's capacitances of M2 to M7 are
+# taken 1.2 times, so that the stage's repairs size the chain's gates for their routed loads.
+set rc_file [open $::env(RC_FILE)]
+set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} \
+  [read $rc_file]]
+close $rc_file
+if {[llength $layer_rc] != 24} {
+  error "found [expr {[llength $layer_rc] / 4}] of the layers M2 to M7 in $::env(RC_FILE)"
+}
+foreach {- layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.2 * $capacitance}]
+}

@@ -44,3 +44,9 @@ set ::eco_slew_margin 25
 # the repair's estimate and -98.0 ps after routing, from u_merge.g_queue[2].u_queue.arbitration_valid_reg into
 # east_data[35]_reg (run route-fritzlar_rdx-early). its repeaters are BUFx4f and larger.
 set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+
+# setup to 40 ps: the repair times the nets that it changes without their wires, and each round routes the whole
+# top again. with the merge slices' valid copies, the first round's repairs read no setup miss at 5 ps and came out at
+# -18.3 ps and -25.3 ps at SS after routing its two passes, along the merge chain (run route-fritzlar_rdx-copies);
+# on the window run the repair read +5.8 ps and its routing -47.2 ps
+set ::eco_setup_margin 40.0
