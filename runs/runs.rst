@@ -498,3 +498,33 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 
      - 
      - 
+   * - route-rdx_splitter-unpadded
+     - 5466a4c
+     - rdx_splitter (trim in a fresh session, no west padding)
+     - detailed route; 2 violations after each of three chunks of 32 iterations, the fourth stopped
+     - -149.4 routed before ECO (scratch sign-off); -18.9 at global route; -65.8 at the tree stage
+     - -30,780 routed before ECO
+     - -80.9 at FF, -46.4 at SS routed before ECO; +11.8 at SS, +8.6 at FF (tree stage)
+     - 0
+     - 47,495 after the first iteration, 2 after 32
+     - 
+   * - route-fritzlar_rdx-copies, valid copies
+     - 5466a4c
+     - fritzlar_rdx (group final views, splitter tree-stage views of route-rdx_splitter-leads), 6 threads
+     - ECO; stopped in the first pass of its second stage
+     - -25.3 after the first ECO stage; -173.0 routed before ECO; -3.8 at global route
+     - 
+     - -2.9 after the first ECO stage; -24.5 at FF routed
+     - 0
+     - 0 after each detailed route
+     - 
+   * - route-fritzlar_rdx-copies, capacitance 1.2 times
+     - 5ceccf4
+     - fritzlar_rdx (as above, route stage capacitance 1.2 times, ECO setup margin 40 ps), 6 threads
+     - ECO, second pass of the first stage running at landing
+     - -22.1 after the first ECO pass; +6.7 routed before ECO; -87.6 at global route
+     - 
+     - -4.6 after the first ECO pass; -28.9 at FF, -21.2 at SS routed
+     - 0
+     - 0 after each detailed route
+     - 

@@ -1,0 +1,83 @@
+route-fritzlar_rdx-copies
+=========================
+
+The top's merge chain with 32 copies of each slice's arbitration valid register, and the route stage's wire
+capacitance matched to the chain's extraction (``make build/fritzlar_rdx/6_final.odb LEVEL=fritzlar_rdx THREADS=6
+PARTITION_VIEWS=keep`` at 5466a4c and 5ceccf4, on the group's final views and the splitter's tree-stage views of run
+route-rdx_splitter-leads; trials at 6 threads, while the splitter routed on 8).
+
+Cause
+-----
+
+On run route-fritzlar_rdx-merge the worst routed path ran from ``g_queue[1]``'s arbitration valid register through
+two levels of BUFx2 fanout buffers (16 and 24 loads, 207 ps) to the masks of the slice's 512 data bits, and then
+along the chain's AO21 gates between the slices. Each slice now takes the masks' valid from 32 copies of the
+register, 16 bits a copy (``rdx_merge_valid_copy``, kept as a module so that synthesis does not merge them).
+
+With the copies, global route read the chain at +10.1 ps, but the routed database read -173.0 ps on it:
+
+.. code-block:: text
+
+     1   26.7  421.4  192.3 1102.2 ^ u_merge.g_queue[1].u_queue.cell7998/Y (AO21x1_ASAP7_75t_R)
+     1   28.1  444.0  275.7 1378.0 ^ u_merge.g_queue[2].u_queue.cell7998/Y (AO21x1_ASAP7_75t_R)
+                            -173.0   slack (VIOLATED)
+
+At global route the same kind of link had read 18.2 fF and 136 ps. A scratch session compared, for the 909 chain
+links of 40 um and more (the AO21 and NOR2 outputs of the slices), the wire capacitance of the route stage's
+estimate (the stage's global route repeated with its layer settings) with the routed extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire capacitance
+     - global-route estimate
+     - extracted
+   * - per um of the pins' span, all links
+     - 0.193 fF
+     - 0.230 fF
+   * - extracted over estimated, per link
+     - 
+     - median 1.20, 10th percentile 0.93, 90th 1.42
+
+The ECO's repairs time the nets that they change without their wires. On this database its first round read no
+setup miss at its 5 ps margin after the repairs and routed at -18.3 ps (pass 1) and -25.3 ps (pass 2).
+
+Fix
+---
+
+- The top's route stage takes the platform's M2 to M7 capacitances 1.2 times (``flow/global_route_top.tcl``).
+- The ECO's setup margin became a setting (``::eco_setup_margin``), 40 ps at the top.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - routed, setup SS
+     - routed, hold SS / FF
+     - ECO, first stage
+   * - route-fritzlar_rdx-merge (one valid register a slice)
+     - +10.1 ps
+     - -124.2 ps
+     - -25.5 ps at SS
+     - pass 1 -29.3 ps setup, -23.1 ps hold
+   * - valid copies
+     - -3.8 ps (reset into ``east_valid_reg``), chain +10.1 ps
+     - -173.0 ps
+     - -12.8 / -24.5 ps
+     - pass 1 -18.3 / -12.7 ps, pass 2 -25.3 / -3.9 ps (3,162 hold buffers in pass 1)
+   * - valid copies, capacitance 1.2 times, ECO setup margin 40 ps
+     - -87.6 ps (reset into ``east_valid_reg``), chain +5.3 ps
+     - +6.7 ps
+     - -21.2 / -28.9 ps (``u_group3`` into the merge entries of queue 3)
+     - pass 1 -22.1 / -4.6 ps; pass 2 running at landing
+
+The second trial's global route reads the reset path from ``top_rst_n_reg`` into ``east_valid_reg`` at -87.6 ps,
+its last repeater driving 54.1 fF with a 407 ps slew at the register. Routed, that path is no longer among the worst.
+The first trial's ECO was stopped in the first pass of its second stage for the second trial; that pass's setup repair, on the first stage's extraction (-25.3 ps), found 3 endpoints with setup violations (RSZ-0094) and resized 3 instances. In the second trial the first ECO pass repaired to its 40 ps margin and routed at -22.1 ps, about as far below its estimate as the 5 ps margin's passes had come out.
+
+Not run: the final stage and sign-off's checks on either trial. Both trials stand on the splitter's tree-stage views,
+so their figures are not the top's on a final splitter.

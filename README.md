@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. Its detailed route had stalled at the band's west end, where the tree stage's hold buffers packed the west 4 to 12 um to 90% and more of the area; its tree stage now takes the excess hold buffers out again in a fresh session and pads the cells of the west 24 um (4,195 hold buffers, 843 of them in the west 20 um, against 4,568 and 1,387), and its global route reads -39.7 ps with 23 gcells one track over (run route-rdx_splitter-trim); that detailed route was running at landing, and its ECO rounds, final stage and sign-off have not run. The route stages of the splitter and the top now propagate the clock before their first estimate, since the port budgets' reference pin had been taken on a clock without wires. The top was rebuilt on the group's final views and the splitter's tree-stage views with a port buffer on `scan_en` and an 80 ps lead for the west merge slice's arbitration registers (run route-fritzlar_rdx-merge): routed before ECO it reads -124.2 ps (-139.1 ps before), and -29.3 ps after the first ECO pass (-37.5 ps before); its ECO was running at landing. The top's last final, on the earlier settings, reads -47.2 ps of setup at SS on the merge chain and +12.7 ps of hold at FF (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. Its tree, with the excess hold buffers taken out in a fresh session and no west padding, routes globally at -18.9 ps with no overflow, and its detailed route came down from 47,495 violations to 2 in one chunk of 32 iterations, but three chunks ended at the same 2 markers in the band's west 12 um (run route-rdx_splitter-unpadded); its ECO rounds, final stage and sign-off have not run. Sign-off's timing checks on that route (scratch, before ECO) read setup -149.4 ps, hold -80.9 ps at FF and port skew 79.6 ps at SS, and setup in shift passes at every corner. The top's merge slices now take the data masks' valid from 32 copies of the arbitration valid register, and the top's route stage estimates wire capacitance 1.2 times the platform's, as the chain's links extract: on the group's final views and the splitter's tree-stage views the top routes at +6.7 ps of setup at SS before ECO, against -173.0 ps without that estimate (run route-fritzlar_rdx-copies); its ECO was running at landing. The top's last final, on the earlier settings, reads -47.2 ps of setup at SS on the merge chain and +12.7 ps of hold at FF (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -14,8 +14,8 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -166.2 ps routed without ECO (route-rdx_splitter-holdrc); top -47.2 ps final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
-| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -71.2 ps at FF routed without ECO (route-rdx_splitter-holdrc); top +12.7 ps at FF final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
+| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -149.4 ps routed without ECO (route-rdx_splitter-unpadded); top -47.2 ps final on the splitter's tree-stage views (route-fritzlar_rdx-window), +6.7 ps routed before ECO with the merge slices' valid copies (route-fritzlar_rdx-copies); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
+| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -80.9 ps at FF routed without ECO (route-rdx_splitter-unpadded); top +12.7 ps at FF final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,964 random; 3,992 to 4,000 for the odd-step and primed orders at F = 64 and 128 | function-window |
 | throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 813 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window, function-aligned |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
@@ -26,7 +26,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | channels between partitions | at most 12 um | 11.904 um | route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | top outline | about 1.6 to 1 | 439.104 x 282.048 um (123,848 um2 against the 124,500 um2 goal), 1.56 to 1; 278.784 um tall before the splitter's band grew | route-fritzlar_rdx-east (floorplan); route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | SLVT share | at most 25% of cells | 0% in the final splitter; 0% in the placed group | tests/floorplan, route-rdx_splitter-pass and a63376b |
-| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 126.5 ps at SS routed without ECO (route-rdx_splitter-holdrc), 40.3 ps at SS at its new tree stage on the band's values (route-rdx_splitter-leads); top within 50 ps at every corner on the splitter's tree-stage views (route-fritzlar_rdx-window), 73.2 ps at SS in make-signoff | as named |
+| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 79.6 ps at SS and 60.4 ps at TT routed without ECO, FF within 50 ps (route-rdx_splitter-unpadded); top within 50 ps at every corner on the splitter's tree-stage views (route-fritzlar_rdx-window), 73.2 ps at SS in make-signoff | as named |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6, splitter on M2 to M6; top signals on M2 to M7, power on M7 to M9 | signoff-rdx_group-fifth, route-rdx_splitter-pass, route-fritzlar_rdx-pass |
 | static IR drop | 0.6% in each partition, 2.4% at the top | group 0.397% VDD, 0.387% VSS (signoff-rdx_group-fifth); splitter 0.643% VSS routed without ECO (route-rdx_splitter-holdrc); top 5.55% (38.9 mV) at the one node where sign-off draws the splitter's current, 0.82% VDD and 0.84% VSS with each partition's current along its pins (own check, make-signoff) | as named |
 | DRC, LVS | no error beyond a stock block's | group 0 DRC, LVS passes (signoff-rdx_group-fifth); splitter DRC (43 of 215 windows) and LVS pass on its route without ECO (route-rdx_splitter-holdrc); top 8 markers in the splitter's area, no routing violation, LVS passes (make-signoff) | as named |
@@ -74,9 +74,9 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. The detailed route of the tree with late port leaves stalled at 2,065 violations after 8 iterations, 1,874 of them in the band's west 20 um (run route-rdx_splitter-leads), where the tree stage's hold buffers had packed the west 4 to 12 um to 90 to 104% of the area. Its hold repair gave 390 of the 518 west inputs two or more HB4xp67 (47.4 ps of hold slack at FF, median, read fresh). The tree stage now trims the excess in a fresh session and pads the west 24 um (run route-rdx_splitter-trim): 4,195 hold buffers, 843 in the west 20 um, global route -39.7 ps with 23 gcells one horizontal track over, which the detailed route is allowed to take; that route read 21,112 violations after two iterations, 5,345 of them in the west 20 um against 3,310 on the tree trimmed without padding, and was running at landing, so the next tree narrows or drops the padding. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found. On an earlier tree the route stage reached 0 violations and sign-off on that route without ECO read setup -166.2 ps, hold -71.2 ps at FF, port skew 126.5 ps at SS and IR 0.643% on VSS (run route-rdx_splitter-holdrc). The splitter's ECO keeps BUFx2 and BUFx3 out of its slew repair; it has not run on the current trees.
-- The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer. The place stage now buffers `scan_en`, and the tree stage gives the west merge slice's arbitration gate an 80 ps lead, which met the 8 endpoints (+3.1 ps) with the ECO's launch tap in a scratch session on that final. The top built with both (run route-fritzlar_rdx-merge) reads -124.2 ps routed before ECO and -29.3 ps setup with -23.1 ps hold after its first ECO pass, from the merge chain's weak AO21 gates between slices; its ECO was running at landing, and neither its final nor sign-off's checks on it were read. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
-- The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window), and the splitter has not been timed in shift since that change.
+- The splitter (44,036 cells) has no final database. Its tree stage takes the excess hold buffers out again in a fresh session, without the west padding that had overflowed the global route: 4,355 hold buffers, 1,080 of them in the west 20 um, whose 4 to 12 um hold 84 to 99% of the area in 4 um bins; global route -18.9 ps with no overflow (run route-rdx_splitter-unpadded). The detailed route went from 47,495 violations to 2 in its first chunk of 32 iterations (2 h 47 min on 8 threads), and the next two chunks ended at the same 2: an M2 short between the pins of two abutting HB4xp67 (hold19479 and hold19869) and an M3 spacing from net12569 to a VSS stack. Moving those cells a site apart and routing their nets again in a scratch session stopped twice on a pin without access point (DRT-1231), elsewhere, and had not ended at landing. The next step is to give the tree stage's hold buffers a site between them, or to move the cells of a chunk's remaining markers in the route stage, and then to run the ECO rounds; each of them routes the whole band again, about as long as the first chunk. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
+- The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer, which the place stage now gives one. With the merge slices' valid copies the routed top read -173.0 ps on the chain, whose links extract at 1.20 times the global route's estimate of their wire capacitance (median of 909 links); with the route stage's capacitance taken 1.2 times it routes at +6.7 ps before ECO, hold -28.9 ps at FF (run route-fritzlar_rdx-copies). Its first ECO pass, repairing to a 40 ps setup margin, routed at -22.1 ps setup and -4.6 ps hold, and the second pass was running at landing. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
+- The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window). The splitter, routed before ECO, passes setup in shift at every corner (+3,579.0 ps at SS, from `scan_en` to the radix clock gate) and misses hold in shift on the same paths as in the functional mode (-80.9 ps at FF; scratch, run route-rdx_splitter-unpadded).
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
 - A key order built against the bank layout brings a group to 813 tuples per 1,000 cycles at F = 64 and 806 at F = 128 (run function-aligned), and keys of one or two fine partitions to 667 (run function-window). A line's first bank chosen at its first write, with the next word's slot claim forwarded, reached 1,429 and 1,334 in the cycle model `model/rdx_cycle.py` (run function-partitions); it is not built.
