@@ -73,11 +73,25 @@ Results
      - -87.6 ps (reset into ``east_valid_reg``), chain +5.3 ps
      - +6.7 ps
      - -21.2 / -28.9 ps (``u_group3`` into the merge entries of queue 3)
-     - pass 1 -22.1 / -4.6 ps; pass 2 running at landing
+     - pass 1 -22.1 / -4.6 ps, pass 2 -35.5 / +9.4 ps; second stage running at landing
 
 The second trial's global route reads the reset path from ``top_rst_n_reg`` into ``east_valid_reg`` at -87.6 ps,
 its last repeater driving 54.1 fF with a 407 ps slew at the register. Routed, that path is no longer among the worst.
 The first trial's ECO was stopped in the first pass of its second stage for the second trial; that pass's setup repair, on the first stage's extraction (-25.3 ps), found 3 endpoints with setup violations (RSZ-0094) and resized 3 instances. In the second trial the first ECO pass repaired to its 40 ps margin and routed at -22.1 ps, about as far below its estimate as the 5 ps margin's passes had come out.
+
+After the second trial's first ECO stage (-35.5 ps, a scratch session on its database and extraction) the worst
+path runs from ``g_queue[0]``'s first valid copy through the buffered chain into ``east_data[13]_reg``: 963 ps of
+data, launched at 701.9 ps and captured at 648.2 ps behind the east register's gate. The copies are clocked from the
+free registers' branches, so the tree stage's 80 ps lead for the west slice's arbitration gate does not reach them,
+and the ECO's launch taps act only on setup misses read before its repairs (none at +6.7 ps). The copies of the west
+slices are the next registers to lead at the tree stage.
+
+.. code-block:: text
+
+     1   31.4  100.4   61.1 1445.6 v wire18481/Y (BUFx4f_ASAP7_75t_R)
+     1   10.4   34.5  143.6 1589.2 v wire8174/Y (BUFx10_ASAP7_75t_R)
+                            1665.3   data arrival time
+                             -35.5   slack (VIOLATED)
 
 Not run: the final stage and sign-off's checks on either trial. Both trials stand on the splitter's tree-stage views,
 so their figures are not the top's on a final splitter.

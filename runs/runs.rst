@@ -521,10 +521,10 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
    * - route-fritzlar_rdx-copies, capacitance 1.2 times
      - 5ceccf4
      - fritzlar_rdx (as above, route stage capacitance 1.2 times, ECO setup margin 40 ps), 6 threads
-     - ECO, second pass of the first stage running at landing
-     - -22.1 after the first ECO pass; +6.7 routed before ECO; -87.6 at global route
+     - ECO, second stage running at landing
+     - -35.5 after the first ECO stage (-22.1 after its first pass); +6.7 routed before ECO; -87.6 at global route
      - 
-     - -4.6 after the first ECO pass; -28.9 at FF, -21.2 at SS routed
+     - +9.4 after the first ECO stage; -28.9 at FF, -21.2 at SS routed
      - 0
      - 0 after each detailed route
      - 
