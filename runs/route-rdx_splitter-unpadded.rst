@@ -74,7 +74,7 @@ net of hold19869 (``net19867``) meet on M2. A scratch session on the chunk's dat
 padding, legalized (11 cells moved, none more than 1.4 um), took the wires off the nets of the moved cells and of
 ``net12569``, and routed again. The router stopped twice on a pin without access point (DRT-1231) elsewhere in the
 band and was started again each time by the retry of ``flow/route_retry.tcl``. Its third start read 269 violations
-after the first iteration and 171 after the eighth, and was stopped. Why the rerun of 11 cells' nets brought
+after the first iteration and 171 after the ninth, and was stopped. Why the rerun of 11 cells' nets brought
 hundreds of markers, where each chunk restarted on the whole database read about 4, was not traced.
 
 Sign-off's timing checks on the chunk's database, with its 2 markers (scratch, ``signoff run --only timing``):

@@ -74,7 +74,7 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. Its tree stage takes the excess hold buffers out again in a fresh session, without the west padding that had overflowed the global route: 4,355 hold buffers, 1,080 of them in the west 20 um, whose 4 to 12 um hold 84 to 99% of the area in 4 um bins; global route -18.9 ps with no overflow (run route-rdx_splitter-unpadded). The detailed route went from 47,495 violations to 2 in its first chunk of 32 iterations (2 h 47 min on 8 threads), and the next two chunks ended at the same 2: an M2 short between the pins of two abutting HB4xp67 (hold19479 and hold19869) and an M3 spacing from net12569 to a VSS stack. Moving those cells a site apart and routing their nets again in a scratch session stopped twice on a pin without access point (DRT-1231) elsewhere, then read 171 violations after 8 iterations and was stopped. The next step is to give the tree stage's hold buffers a site between them, or to move the cells of a chunk's remaining markers in the route stage, and then to run the ECO rounds; each of them routes the whole band again, about as long as the first chunk. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
+- The splitter (44,036 cells) has no final database. Its tree stage takes the excess hold buffers out again in a fresh session, without the west padding that had overflowed the global route: 4,355 hold buffers, 1,080 of them in the west 20 um, whose 4 to 12 um hold 84 to 99% of the area in 4 um bins; global route -18.9 ps with no overflow (run route-rdx_splitter-unpadded). The detailed route went from 47,495 violations to 2 in its first chunk of 32 iterations (2 h 47 min on 8 threads), and the next two chunks ended at the same 2: an M2 short between the pins of two abutting HB4xp67 (hold19479 and hold19869) and an M3 spacing from net12569 to a VSS stack. Moving those cells a site apart and routing their nets again in a scratch session stopped twice on a pin without access point (DRT-1231) elsewhere, then read 171 violations after 9 iterations and was stopped. The next step is to give the tree stage's hold buffers a site between them, or to move the cells of a chunk's remaining markers in the route stage, and then to run the ECO rounds; each of them routes the whole band again, about as long as the first chunk. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
 - The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer, which the place stage now gives one. With the merge slices' valid copies the routed top read -173.0 ps on the chain, whose links extract at 1.20 times the global route's estimate of their wire capacitance (median of 909 links); with the route stage's capacitance taken 1.2 times it routes at +6.7 ps before ECO, hold -28.9 ps at FF (run route-fritzlar_rdx-copies). Its first ECO stage, repairing to a 40 ps setup margin, routed at -22.1 ps and then -35.5 ps of setup (hold +9.4 ps at the end), from the west slice's valid copies, which the tree stage's lead for that slice's arbitration gate does not reach; the second stage was running at landing. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window). The splitter, routed before ECO, passes setup in shift at every corner (+3,579.0 ps at SS, from `scan_en` to the radix clock gate) and misses hold in shift on the same paths as in the functional mode (-80.9 ps at FF; scratch, run route-rdx_splitter-unpadded).
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
