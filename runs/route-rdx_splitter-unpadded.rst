@@ -22,7 +22,7 @@ Results
 -------
 
 The tree stage's hold repair inserted 4,568 hold buffers. The trim found 452 in excess on the hold paths within
-210 ps and took out 333, and the repair after it inserted 132 (``hold trim: worst hold 10.0 ps after``).
+210 ps and took out 333, and the repair after it inserted 132 (``hold trim: worst hold 10.0 ps after``), 4,367 in all; the global route's database holds 4,355 cells named as hold buffers, the count in the table below.
 
 .. list-table::
    :header-rows: 1
