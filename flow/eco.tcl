@@ -122,6 +122,7 @@ proc buffer_violators {} {
 }
 
 source $::env(FLOW_DIR)/route_retry.tcl
+source $::env(FLOW_DIR)/route_markers.tcl
 
 # the route stage's layer adjustments, for the nets routed again
 set_global_routing_layer_adjustment M2 0.45
@@ -190,7 +191,13 @@ if {[info exists ::eco_setup_margin]} {
   set setup_margin $::eco_setup_margin
 }
 
-for {set pass 1} {$pass <= 2} {incr pass} {
+# a round takes up to two passes, or a level's own count (::eco_passes)
+set passes 2
+if {[info exists ::eco_passes]} {
+  set passes $::eco_passes
+}
+
+for {set pass 1} {$pass <= $passes} {incr pass} {
   set before [signal_nets]
   set placed [instance_places]
   if {!$full_route} {
@@ -284,9 +291,22 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     global_route -end_incremental
   }
   detailed_route_with_retries $::env(ECO_TARGET)
-  set handle [open [report_path]/$::env(ECO_TARGET).drc.rpt]
+  set report [report_path]/$::env(ECO_TARGET).drc.rpt
+  set handle [open $report]
   set violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
+  # up to 20 markers left: the cells at them mirrored and their nets routed again, 16 iterations at a time, up to
+  # three times (flow/route_markers.tcl)
+  for {set step 1} {$step <= 3 && $violations > 0 && $violations <= 20} {incr step} {
+    route_markers::clear $report
+    set name $::env(ECO_TARGET).markers$step
+    detailed_route_with_retries $name 16
+    set report [report_path]/$name.drc.rpt
+    set handle [open $report]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    puts "eco: pass $pass, $violations violations after routing at the markers ($step)"
+  }
   puts "eco: pass $pass, $violations violations after detailed route"
   write_db $target.odb
 

@@ -5,7 +5,10 @@
 # on the same inputs goes on from the last one saved. the router takes a routed database as its start (its first
 # iterations leave routed nets alone, later ones rip up and reroute around the markers); the guides stay in the
 # database. the stage ends when a chunk leaves no violation, and fails when three chunks in a row bring the count no
-# lower than before them.
+# lower than before them. a level whose ECO rounds route every net again may end the stage with a few markers left
+# (::route_stall_limit, flow/levels/LEVEL.route.tcl) at the first chunk that brings the count no lower than the chunk
+# before it: its database then serves the extraction that the first round repairs on, and the round's own route
+# replaces every wire.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/route_retry.tcl
@@ -60,7 +63,21 @@ proc save_chunk {part ledger key history} {
   file rename -force $ledger.new $ledger
 }
 
-while 1 {
+# the stage is done when the last chunk left no violation, or, on a level with a stall limit, when it left no more
+# than the limit and no fewer than the chunk before it
+proc route_done {history} {
+  if {![llength $history]} {
+    return 0
+  }
+  set violations [lindex $history end]
+  if {$violations == 0} {
+    return 1
+  }
+  return [expr {[info exists ::route_stall_limit] && [llength $history] >= 2 && $violations <= $::route_stall_limit
+    && $violations >= [lindex $history end-1]}]
+}
+
+while {![route_done $history]} {
   set chunk [expr {[llength $history] + 1}]
   set report [report_path]/route.chunk$chunk.drc.rpt
   clear_markers
@@ -73,10 +90,7 @@ while 1 {
   lappend history $violations
   puts "route: chunk $chunk of $::route_chunk iterations, $violations violations"
   save_chunk $part $ledger $key $history
-  if {$violations == 0} {
-    break
-  }
-  if {[llength $history] >= 4} {
+  if {![route_done $history] && [llength $history] >= 4} {
     set before [tcl::mathfunc::min {*}[lrange $history 0 end-3]]
     set recent [tcl::mathfunc::min {*}[lrange $history end-2 end]]
     if {$recent >= $before} {
@@ -84,8 +98,13 @@ while 1 {
     }
   }
 }
+set report [report_path]/route.chunk[llength $history].drc.rpt
+if {[lindex $history end] > 0} {
+  puts "route: [lindex $history end] violations left after [llength $history] chunks, no fewer than the chunk\
+    before; the ECO rounds route every net again"
+}
 file copy -force $report [report_path]/route.drc.rpt
-puts "route: 0 violations after [llength $history] chunks"
+puts "route: [lindex $history end] violations after [llength $history] chunks"
 
 source $::env(FLOW_DIR)/via_resistance.tcl
 write_db $::env(OUT)/5_route.odb

@@ -22,6 +22,12 @@ set ::eco_port_limit 40.0
 set ::eco_full_route 1
 set ::eco_congestion_iterations 30
 
+# one pass a round: a full route of the band takes about three hours on 8 threads (2 h 47 min for the route stage's
+# first chunk, run route-rdx_splitter-unpadded), so two passes in a round would take six, longer than a working
+# session, and a stage stopped before its end leaves nothing. the second round starts from the first round's routed
+# database and its own extraction, as a second pass would.
+set ::eco_passes 1
+
 # the slew repair keeps BUFx2 and BUFx3 out, as the top's does (flow/levels/fritzlar_rdx.eco.tcl): it judges the nets
 # that it splits without their wires, and on this band the place stage's BUFx2 fanout buffers, driving up to 24
 # loads over the band's long wires, already start the worst routed setup paths (-166.2 ps at SS from

@@ -6,3 +6,10 @@
 # since the router's schedule starts again with each call (run route-rdx_splitter-chunks): a chunk is 32 iterations,
 # which the band's route is to finish within
 set ::route_chunk 32
+
+# each ECO round routes the whole band again (flow/levels/rdx_splitter.eco.tcl), so the stage may end with up to 20
+# markers at the first chunk that leaves no fewer than the one before it. on the unpadded tree three chunks each
+# ended at the same 2 (run route-rdx_splitter-unpadded). mirroring a cell at one of them and routing the nets there
+# again, in a new session on the saved chunk, stopped twice on pins without access point elsewhere in the band,
+# whose nets the retries routed again, and the chunk ended at 29 (run route-rdx_splitter-markers)
+set ::route_stall_limit 20
