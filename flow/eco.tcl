@@ -217,9 +217,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       set port_limit $::eco_port_limit
     }
     eco_clock::repair $::eco_launch_limit 10.0 2000 $port_limit
-    # and may delay port leaves that arrive early (::eco_early_port_limit, ps ahead of the mean)
+    # and may delay port leaves that arrive early (::eco_early_port_limit, ps ahead of the mean at the slowest
+    # corner, and ::eco_early_port_limit_any, ps ahead of it at any corner)
     if {[info exists ::eco_early_port_limit]} {
-      eco_clock::delay_early $::eco_early_port_limit
+      set any_limit ""
+      if {[info exists ::eco_early_port_limit_any]} {
+        set any_limit $::eco_early_port_limit_any
+      }
+      eco_clock::delay_early $::eco_early_port_limit 4 $any_limit
     }
   }
 

@@ -408,13 +408,45 @@ namespace eval eco_clock {
   # (flow/cts.tcl). the top's reset synchronizer hangs on a chain of 14 buffers from the tree stage, 620.9 ps
   # against a mean of 615.8 ps there, and its routed chain reached it at 551.7 ps against 626.0 ps, over sign-off's
   # port skew (run route-fritzlar_rdx-leaves). leaves of launch taps keep their lead.
-  proc delay_early {limit {rounds 4}} {
+  # a level may also give a buffer to leaves more than any_limit ps ahead of the mean at any corner: on the top's
+  # final database of run route-fritzlar_rdx-copies, the reset synchronizer's registers stood 29.7 ps ahead of the
+  # mean at SS, 44.0 ps at TT and 50.6 ps at FF, over sign-off's 50 ps port skew there.
+  proc early_at_any_corner {limit} {
+    set means [port_clock::means]
+    set offsets {}
+    foreach pin [port_clock::register_clock_pins] {
+      set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+      set arrivals [port_clock::corners $pin]
+      dict for {corner mean} $means {
+        dict lappend offsets $net,$corner [expr {[dict get $arrivals $corner] - $mean}]
+      }
+    }
+    set early {}
+    dict for {key values} $offsets {
+      set net [lindex [split $key ,] 0]
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {$offset < -$limit && (![dict exists $early $net] || $offset < [dict get $early $net])} {
+        dict set early $net $offset
+      }
+    }
+    return $early
+  }
+
+  proc delay_early {limit {rounds 4} {any_limit ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     set index 0
     set number 0
     for {set round 0} {$round < $rounds} {incr round} {
-      set early [dict filter [port_clock::early_leaves $limit] script {net offset} {
+      set early [port_clock::early_leaves $limit]
+      if {$any_limit ne ""} {
+        dict for {net offset} [early_at_any_corner $any_limit] {
+          if {![dict exists $early $net]} {
+            dict set early $net $offset
+          }
+        }
+      }
+      set early [dict filter $early script {net offset} {
         expr {![string match clknet_launch_* $net]}
       }]
       if {![dict size $early]} {

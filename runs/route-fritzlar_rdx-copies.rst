@@ -93,5 +93,33 @@ slices are the next registers to lead at the tree stage.
                             1665.3   data arrival time
                              -35.5   slack (VIOLATED)
 
-Not run: the final stage and sign-off's checks on either trial. Both trials stand on the splitter's tree-stage views,
-so their figures are not the top's on a final splitter.
+Second ECO stage and final of the second trial
+----------------------------------------------
+
+The second trial's second ECO stage and final stage then ran from its first stage's database, on the same views and
+6 threads (``make build/fritzlar_rdx/6_final.odb LEVEL=fritzlar_rdx THREADS=6 PARTITION_VIEWS=keep`` at 365488b; the
+first stage's stamp was rewritten for the ECO script's changes of that commit, which act on nothing that the stage
+ran: it routed with no marker left, in two passes). Before its repairs the stage read the west slice's four worst
+valid copies as late launching registers and gave each a tap about 110 ps earlier:
+
+.. code-block:: text
+
+   launch clock: u_merge.g_queue\[0\].u_queue.g_data_valid\[0\].u_copy.arbitration_valid_reg (slack -35.5 ps) at 660.0 ps, tapped at clknet_branch_71 through 2 buffers for about 551.0 ps
+   launch clock: 4 late registers of 4 launching setup misses or at the ports, 4 given a tap
+
+Hold repair inserted 173 buffers (155 endpoints). Routed with no marker left, the stage read +9.2 ps of setup and
++10.7 ps of hold, with no pin over its slew or capacitance limit, in one pass; the final stage reads +9.2 ps at SS
+and +10.7 ps of hold at FF (+18.0 ps at SS).
+
+Sign-off's timing checks on the final database (scratch, ``signoff run signoff/fritzlar_rdx.toml --only timing``):
+every setup, hold, output and pulse-width item passes in both modes at SS, TT and FF (setup +9.2 ps at SS, from a
+``g_queue[0]`` valid copy into ``east_data[41]_reg``; hold +10.7 ps at FF, ``u_group0`` egress into the merge
+entries; shift setup +3,501.9 ps at SS from ``scan_en``), with every slew and capacitance item and the port-buffer
+item (``scan_en`` has its buffer). One item fails: port skew at FF, 50.6 ps against 50 ps, where the reset
+synchronizer's three registers stand 50.6 ps ahead of the mean (29.7 ps at SS, 44.0 ps at TT, so the ECO's
+early-leaf rule, which reads the slowest corner against 25 ps, left them). The top's ECO rounds now also give a
+buffer to port leaves more than 40 ps ahead of the mean at any corner (``::eco_early_port_limit_any``); no top has
+run with it yet.
+
+Both trials stand on the splitter's tree-stage views and ran at 6 threads, not the pinned 8, so their figures are not
+the top's on a final splitter.

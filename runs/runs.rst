@@ -519,12 +519,22 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0 after each detailed route
      - 
    * - route-fritzlar_rdx-copies, capacitance 1.2 times
-     - 5ceccf4
+     - 5ceccf4; second ECO stage and final at 365488b
      - fritzlar_rdx (as above, route stage capacitance 1.2 times, ECO setup margin 40 ps), 6 threads
-     - ECO, second stage running at landing
-     - -35.5 after the first ECO stage (-22.1 after its first pass); +6.7 routed before ECO; -87.6 at global route
-     - 
-     - +9.4 after the first ECO stage; -28.9 at FF, -21.2 at SS routed
+     - final; sign-off's timing checks in scratch
+     - +9.2 final at SS (sign-off: +9.2, u_merge.g_queue[0] valid copy into east_data[41]_reg); -35.5 after the first ECO stage (-22.1 after its first pass); +6.7 routed before ECO; -87.6 at global route
+     - 0 final
+     - +10.7 at FF, +18.0 at SS final (sign-off: +10.7 at FF); +9.4 after the first ECO stage; -28.9 at FF, -21.2 at SS routed
      - 0
      - 0 after each detailed route
+     - 
+   * - route-rdx_splitter-markers
+     - 365488b
+     - rdx_splitter (the tree of route-rdx_splitter-unpadded)
+     - route stage ended at 2 markers after 2 chunks; first ECO round running
+     - -149.4 routed (route stage report); -18.9 estimated after the first round's repairs
+     - -30,783.6 routed
+     - -80.9 at FF, -46.4 at SS routed; +5.0 estimated after the first round's hold repair
+     - 0
+     - 2 after the route stage's second chunk (a chunk that mirrored a cell at a marker in a new session ended at 29, not kept)
      - 

@@ -33,6 +33,12 @@ set ::eco_hold_buffer_percent 20
 # route-fritzlar_rdx-leaves).
 set ::eco_early_port_limit 25.0
 
+# and leaves more than 40 ps ahead of the mean at any corner: on the final database of run route-fritzlar_rdx-copies
+# the reset synchronizer's three registers stood 29.7 ps ahead of the mean at SS, 44.0 ps at TT and 50.6 ps at FF
+# (sign-off's timing checks in scratch), over sign-off's 50 ps port skew at FF. the round's rule reads the slowest
+# corner, where the leaf's lead is smallest.
+set ::eco_early_port_limit_any 40.0
+
 # slew repair with 25% of margin. each round routes the whole top again, so that a net's routed slew after the last
 # round is not the one its repair saw: after both ECO stages three pins on the merge chain read 328.5 to 341.5 ps
 # against 320 ps at SS, among them u_merge.chain_data[1465], an AO21x1 driving 94 um of wire (25.6 fF) from queue 1

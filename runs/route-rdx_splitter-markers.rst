@@ -1,0 +1,60 @@
+route-rdx_splitter-markers
+==========================
+
+The splitter's route stage ended on the unpadded tree of run route-rdx_splitter-unpadded, and its first ECO round
+started (``make build/rdx_splitter/5_2_eco.odb LEVEL=rdx_splitter THREADS=8`` on the content of 365488b).
+
+Cause
+-----
+
+Three chunks of 32 iterations each had ended at the same 2 markers at the band's west end (run
+route-rdx_splitter-unpadded). The route stage failed after a fourth chunk that brought no gain, and left no
+database for the ECO rounds. Those rounds route every net of the band again from a new global route
+(``::eco_full_route``), so the route stage's wires serve only the extraction that the first round repairs on.
+
+Trial: mirroring the cells at the markers
+-----------------------------------------
+
+A first version of the stage's script mirrored, at a stall, a cell that has a pin of a marker's net at the marker
+(``hold19479``, an HB4xp67 abutting ``hold19869`` at the M2 short; R180 for MX, in its own place), destroyed the
+wires of the nets at both markers and of the mirrored cell (4 nets), and routed a fourth chunk in a new session on
+the saved third chunk. The chunk's ledger key was rewritten for the new scripts by hand, since the first three chunks
+had run no retry and the new step came only after them.
+
+- The router stopped twice in its first iteration on a pin without access point, both in group 1's word queue, far
+  from the markers (``g_entry[0].word[49]_reg/SE``, then ``g_entry[2].word[256]_reg/D``). The retry of
+  ``flow/route_retry.tcl`` destroyed each pin's net and started again.
+- Each new attempt began with the markers of the stopped one (8, then 29), so the router keeps them in its own
+  state within a session; destroying the database's marker categories between attempts did not change that, and
+  that change was taken back.
+- The chunk read 67 markers after its first iteration and 29 from the middle of the chunk to its end: 22 different
+  ones, mostly around ``net12569`` (the net of the earlier M3 spacing, now with shorts on M4 to M6), the mirrored
+  cell's nets and ``net18565`` in group 1.
+
+The chunk was not kept. The second chunk's database, copied to a scratch folder before the third chunk ran (its
+markers of iteration 1 read 4, as that chunk's log did), was put back as the saved chunk with a ledger of 2 and 2 under the key of the committed scripts, written by hand:
+those scripts run the same first two chunks (``flow/route_retry.tcl`` is as before, and no retry ran in them) and
+stop after the second.
+
+Fix
+---
+
+- ``flow/route_chunks.tcl``: a level may end its route stage at the first chunk that leaves no fewer markers than
+  the chunk before it, with at most ``::route_stall_limit`` markers left (20 for the splitter,
+  ``flow/levels/rdx_splitter.route.tcl``). From the saved second chunk the stage ended at once: ``route: 2
+  violations left after 2 chunks, no fewer than the chunk before``.
+- ``flow/eco.tcl``: one pass a round for the splitter (``::eco_passes 1``), since a full route of the band takes
+  about three hours on 8 threads; the second round starts from the first round's routed database and its
+  extraction.
+- ``flow/route_markers.tcl``: the mirroring step moved into the ECO round, within the round's own session, where
+  the router keeps its pin access: up to 20 markers left after the round's route, 16 iterations at a time, up to
+  three times. Its report reader fails on a report whose markers it cannot all read (seen on a garbled report).
+
+Results
+-------
+
+Route stage (reports/route_slow and route_fast, extracted): setup -149.4 ps at SS (TNS -30,783.6 ps), +116.1 ps at
+FF; hold -46.4 ps at SS and -80.9 ps at FF. These equal the scratch sign-off figures of run
+route-rdx_splitter-unpadded on the same database.
+
+The first ECO round's results are in the table of runs.rst when it ends.
