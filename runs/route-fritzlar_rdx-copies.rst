@@ -118,8 +118,21 @@ entries; shift setup +3,501.9 ps at SS from ``scan_en``), with every slew and ca
 item (``scan_en`` has its buffer). One item fails: port skew at FF, 50.6 ps against 50 ps, where the reset
 synchronizer's three registers stand 50.6 ps ahead of the mean (29.7 ps at SS, 44.0 ps at TT, so the ECO's
 early-leaf rule, which reads the slowest corner against 25 ps, left them). The top's ECO rounds now also give a
-buffer to port leaves more than 40 ps ahead of the mean at any corner (``::eco_early_port_limit_any``); no top has
-run with it yet.
+buffer to port leaves more than 40 ps ahead of the mean at any corner (``::eco_early_port_limit_any``).
+
+Second ECO stage again, with the any-corner rule
+------------------------------------------------
+
+The second ECO stage ran again from the same first stage's database, at 21f9861, in a scratch folder (``flow/eco.tcl``
+with the make environment of the level, ``ECO_SOURCE=5_2_eco ECO_TARGET=5_3_eco``, 6 threads), since the rule acts
+in the first stage as well and that stage was not run again. Before its repairs it gave the synchronizer's leaf a
+buffer (``early port leaf: clknet_free_0 at -47.3 ps from the mean, 3 registers``) and the same four launch taps.
+Routed with no marker left, it read +13.4 ps of setup and +11.4 ps of hold in one pass.
+
+Sign-off's timing checks on that database (scratch, ``--only timing``, its own configuration naming the database):
+all 8 checks pass, 30 of 30 slack items and 10 of 10 clock items. Setup +13.4 ps at SS (a ``g_queue[0]`` valid copy
+into ``east_data[147]_reg``), hold +11.4 ps at FF, shift setup +3,494.4 ps at SS; port skew 33.4 ps at SS, 43.1 ps at
+TT and 46.7 ps at FF, at ``east_data[120]_reg`` (late) in each. No final stage ran on it.
 
 Both trials stand on the splitter's tree-stage views and ran at 6 threads, not the pinned 8, so their figures are not
 the top's on a final splitter.

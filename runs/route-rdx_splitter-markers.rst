@@ -57,4 +57,21 @@ Route stage (reports/route_slow and route_fast, extracted): setup -149.4 ps at S
 FF; hold -46.4 ps at SS and -80.9 ps at FF. These equal the scratch sign-off figures of run
 route-rdx_splitter-unpadded on the same database.
 
-The first ECO round's results are in the table of runs.rst when it ends.
+First ECO round (one pass), on the route stage's extraction:
+
+- launch clocks: 13 late registers launch setup misses; none got a tap (no tap brings the four
+  ``g_group[0].distribution_select`` registers at about 648 ps nearer the mean of 602.1 ps; the others' inputs lack
+  the slack);
+- slew: 546 violations, 615 buffers in 526 nets and 224 cells resized; 13 nets over their limit buffered after;
+- hold: 786 endpoints, 584 hold buffers, -81.2 ps to +5.0 ps on the round's estimate;
+- setup: 834 endpoints, -146.8 ps to -18.9 ps (1 endpoint left, ``link0_data[166]_reg/D``), 445 cells resized (233
+  of them to the faster threshold), 15 cloned, 54 pin swaps;
+- 3,625 nets changed; every wire of the band destroyed and routed again from a new global route.
+
+The round's detailed route read, by iteration:
+
+.. code-block:: text
+
+   49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142
+
+It was still routing at landing, and the round's database was not written.

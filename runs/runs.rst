@@ -528,6 +528,16 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
      - 0
      - 0 after each detailed route
      - 
+   * - route-fritzlar_rdx-copies, second ECO stage again with the any-corner early-leaf rule
+     - 21f9861
+     - fritzlar_rdx (as above), 6 threads, scratch
+     - second ECO stage; sign-off's timing checks in scratch pass
+     - +13.4 after the second ECO stage (sign-off: +13.4)
+     - 0
+     - +11.4 at FF (sign-off: +11.4)
+     - 0
+     - 0
+     - 
    * - route-rdx_splitter-markers
      - 365488b
      - rdx_splitter (the tree of route-rdx_splitter-unpadded)

@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. Its tree, with the excess hold buffers taken out in a fresh session and no west padding, routes globally at -18.9 ps with no overflow, and its detailed route came down from 47,495 violations to 2 in one chunk of 32 iterations, but three chunks ended at the same 2 markers in the band's west 12 um (run route-rdx_splitter-unpadded); its ECO rounds, final stage and sign-off have not run. Sign-off's timing checks on that route (scratch, before ECO) read setup -149.4 ps, hold -80.9 ps at FF and port skew 79.6 ps at SS, and setup in shift passes at every corner. The top's merge slices now take the data masks' valid from 32 copies of the arbitration valid register, and the top's route stage estimates wire capacitance 1.2 times the platform's, as the chain's links extract: on the group's final views and the splitter's tree-stage views the top routes at +6.7 ps of setup at SS before ECO, against -173.0 ps without that estimate (run route-fritzlar_rdx-copies); its ECO was running at landing. The top's last final, on the earlier settings, reads -47.2 ps of setup at SS on the merge chain and +12.7 ps of hold at FF (run route-fritzlar_rdx-window). `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. Its tree, with the excess hold buffers taken out in a fresh session and no west padding, routes globally at -18.9 ps with no overflow (run route-rdx_splitter-unpadded); its route stage ends at 2 markers after its second chunk of 32 iterations, since each ECO round routes every net of the band again, and reads setup -149.4 ps and hold -80.9 ps at FF there (run route-rdx_splitter-markers). Its first ECO round, in one pass, repaired setup from -146.8 to -18.9 ps and hold to +5.0 ps on the route stage's extraction, and was routing the whole band again at landing (run route-rdx_splitter-markers). Its second ECO round, final stage and sign-off have not run. The top's merge slices take the data masks' valid from 32 copies of the arbitration valid register, and the top's route stage estimates wire capacitance 1.2 times the platform's, as the chain's links extract. On the group's final views and the splitter's tree-stage views, at 6 threads, the top's final reads +9.2 ps of setup at SS and +10.7 ps of hold at FF, and sign-off's timing checks on it (scratch) pass every item but port skew at FF, 50.6 ps at the reset synchronizer's registers; with the ECO's early-leaf rule read at every corner, its second ECO stage run again passes all of them (+13.4 ps of setup at SS, +11.4 ps of hold at FF, port skew 46.7 ps at FF; run route-fritzlar_rdx-copies). The top is still to be built on a final splitter. `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -14,8 +14,8 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -149.4 ps routed without ECO (route-rdx_splitter-unpadded); top -47.2 ps final on the splitter's tree-stage views (route-fritzlar_rdx-window), +6.7 ps routed before ECO with the merge slices' valid copies (route-fritzlar_rdx-copies); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
-| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -80.9 ps at FF routed without ECO (route-rdx_splitter-unpadded); top +12.7 ps at FF final on the splitter's tree-stage views (route-fritzlar_rdx-window); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
+| clock, setup | 1.0 GHz, 30 ps setup uncertainty | group +16.4 ps (signoff-rdx_group-fifth); splitter -149.4 ps routed without ECO (route-rdx_splitter-markers); top +9.2 ps final, +13.4 ps after its second ECO stage run again, on the splitter's tree-stage views, 6 threads (route-fritzlar_rdx-copies); flat -224.4 ps (in the splitter), -75.0 ps at the top (make-signoff) | as named |
+| hold | 8 ps uncertainty, SS and FF | group +3.9 ps at FF, +22.7 ps at SS (signoff-rdx_group-fifth); splitter -80.9 ps at FF routed without ECO (route-rdx_splitter-markers); top +10.7 ps at FF final on the splitter's tree-stage views, 6 threads (route-fritzlar_rdx-copies); flat -40.7 ps at FF in the splitter, -24.3 ps at SS and -13.9 ps at FF at the top's merge entries (make-signoff) | as named |
 | throughput, keys spread evenly | at least 3,800 tuples per 1,000 cycles | 3,964 random; 3,992 to 4,000 for the odd-step and primed orders at F = 64 and 128 | function-window |
 | throughput, all keys in one group | at least 1,000 tuples per 1,000 cycles | 1,288 random; 1,000 to 1,362 for fixed strides at F = 64 and 128; 813 for an order built against the bank layout and 667 for keys of one or two fine partitions (open) | function-window, function-aligned |
 | ingress latency, every group | at most 7 cycles (6 specified) | 6 | function-top (tests/latency) |
@@ -26,7 +26,7 @@ Timing is at the SS corner with 5% OCV and 10% on the SRAMs, whose typical-only 
 | channels between partitions | at most 12 um | 11.904 um | route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | top outline | about 1.6 to 1 | 439.104 x 282.048 um (123,848 um2 against the 124,500 um2 goal), 1.56 to 1; 278.784 um tall before the splitter's band grew | route-fritzlar_rdx-east (floorplan); route-fritzlar_rdx-pass (tests/floorplan on the final database) |
 | SLVT share | at most 25% of cells | 0% in the final splitter; 0% in the placed group | tests/floorplan, route-rdx_splitter-pass and a63376b |
-| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 79.6 ps at SS and 60.4 ps at TT routed without ECO, FF within 50 ps (route-rdx_splitter-unpadded); top within 50 ps at every corner on the splitter's tree-stage views (route-fritzlar_rdx-window), 73.2 ps at SS in make-signoff | as named |
+| port skew | 50 ps | group 43.4 ps at FF (egress_data[90]_reg), 37.1 ps at SS (signoff-rdx_group-fifth); splitter 79.6 ps at SS and 60.4 ps at TT routed without ECO, FF within 50 ps (route-rdx_splitter-unpadded); top 50.6 ps at FF at the reset synchronizer's registers on the final, 46.7 ps at FF after the second ECO stage run again with the any-corner early-leaf rule, on the splitter's tree-stage views (route-fritzlar_rdx-copies), 73.2 ps at SS in make-signoff | as named |
 | routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | group routed on M2 to M6, splitter on M2 to M6; top signals on M2 to M7, power on M7 to M9 | signoff-rdx_group-fifth, route-rdx_splitter-pass, route-fritzlar_rdx-pass |
 | static IR drop | 0.6% in each partition, 2.4% at the top | group 0.397% VDD, 0.387% VSS (signoff-rdx_group-fifth); splitter 0.643% VSS routed without ECO (route-rdx_splitter-holdrc); top 5.55% (38.9 mV) at the one node where sign-off draws the splitter's current, 0.82% VDD and 0.84% VSS with each partition's current along its pins (own check, make-signoff) | as named |
 | DRC, LVS | no error beyond a stock block's | group 0 DRC, LVS passes (signoff-rdx_group-fifth); splitter DRC (43 of 215 windows) and LVS pass on its route without ECO (route-rdx_splitter-holdrc); top 8 markers in the splitter's area, no routing violation, LVS passes (make-signoff) | as named |
@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west). A level with clock wire values of its own (`flow/levels/LEVEL.wire_rc.tcl`) balances its port leaves on them, and a level may bring leaves whose port registers arrive more than `PORT_LATE_LIMIT` ps after the mean forward, from a net above the leaf's buffer or above a clock gate that clocks only such registers (`flow/eco_clock.tcl`); the splitter sets 30 ps, which took its tree stage's port skew on the band's values from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since the splitter's ECO rounds route every net again, its route stage may end with up to 20 markers at the first chunk that leaves no fewer than the one before (`::route_stall_limit`, run route-rdx_splitter-markers). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do, in one pass a round, since a full route of the band takes about three hours on 8 threads. After an ECO round's route, up to 20 markers left are cleared by mirroring a cell that has a marker net's pin at the marker and routing the nets there again, up to three times (`flow/route_markers.tcl`); no round has needed it yet. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean at the slowest corner, or more than 40 ps ahead at any corner, a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves; the any-corner limit from run route-fritzlar_rdx-copies); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west). A level with clock wire values of its own (`flow/levels/LEVEL.wire_rc.tcl`) balances its port leaves on them, and a level may bring leaves whose port registers arrive more than `PORT_LATE_LIMIT` ps after the mean forward, from a net above the leaf's buffer or above a clock gate that clocks only such registers (`flow/eco_clock.tcl`); the splitter sets 30 ps, which took its tree stage's port skew on the band's values from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads).
 
 ## Contents
 
@@ -74,8 +74,8 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. Its tree stage takes the excess hold buffers out again in a fresh session, without the west padding that had overflowed the global route: 4,355 hold buffers, 1,080 of them in the west 20 um, whose 4 to 12 um hold 84 to 99% of the area in 4 um bins; global route -18.9 ps with no overflow (run route-rdx_splitter-unpadded). The detailed route went from 47,495 violations to 2 in its first chunk of 32 iterations (2 h 47 min on 8 threads), and the next two chunks ended at the same 2: an M2 short between the pins of two abutting HB4xp67 (hold19479 and hold19869) and an M3 spacing from net12569 to a VSS stack. Moving those cells a site apart and routing their nets again in a scratch session stopped twice on a pin without access point (DRT-1231) elsewhere, then read 171 violations after 9 iterations and was stopped. The next step is to give the tree stage's hold buffers a site between them, or to move the cells of a chunk's remaining markers in the route stage, and then to run the ECO rounds; each of them routes the whole band again, about as long as the first chunk. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
-- The top's last final, on the group's final views and the splitter's tree-stage views (run route-fritzlar_rdx-window), reads -47.2 ps setup at SS on the merge chain (8 endpoints) and +12.7 ps hold at FF; sign-off's timing checks on it (scratch) pass hold in both modes, shift setup, port skew, slew and output setup, and find `scan_en` without a port buffer, which the place stage now gives one. With the merge slices' valid copies the routed top read -173.0 ps on the chain, whose links extract at 1.20 times the global route's estimate of their wire capacitance (median of 909 links); with the route stage's capacitance taken 1.2 times it routes at +6.7 ps before ECO, hold -28.9 ps at FF (run route-fritzlar_rdx-copies). Its first ECO stage, repairing to a 40 ps setup margin, routed at -22.1 ps and then -35.5 ps of setup (hold +9.4 ps at the end), from the west slice's valid copies, which the tree stage's lead for that slice's arbitration gate does not reach; the second stage was running at landing. The top is still to be built on a final splitter, and its sign-off, tests/ir and the flat timing to be run on it.
+- The splitter (44,036 cells) has no final database. Its tree stage takes the excess hold buffers out again in a fresh session, without the west padding that had overflowed the global route: 4,355 hold buffers, 1,080 of them in the west 20 um, whose 4 to 12 um hold 84 to 99% of the area in 4 um bins; global route -18.9 ps with no overflow (run route-rdx_splitter-unpadded). The detailed route went from 47,495 violations to 2 in its first chunk of 32 iterations (2 h 47 min on 8 threads), and the next chunks ended at the same 2: an M2 short between the pins of two abutting HB4xp67 (hold19479 and hold19869) and an M3 spacing from net12569 to a VSS stack. The route stage now ends there, since each ECO round routes every net again (run route-rdx_splitter-markers). Mirroring hold19479 and routing the nets at both markers again, in a new session on the saved chunk, stopped twice on pins without access point in group 1's word queue and ended at 29 markers; within an ECO round's own session, where the rounds now use it, that step has not run. The first ECO round's repairs estimate -18.9 ps of setup and +5.0 ps of hold; its full route was at 142 violations after 14 iterations at landing, so its routed figures, the second round, the final stage, the views and sign-off are still to come, each round about four hours on 8 threads (run route-rdx_splitter-markers). Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
+- The top has not been built on a final splitter, and its sign-off, tests/ir and the flat timing are still to run on one. On the group's final views and the splitter's tree-stage views, at 6 threads rather than the pinned 8, its second trial routes at +6.7 ps before ECO with the route stage's capacitance taken 1.2 times the platform's (the merge chain's links extract at 1.20 times the global route's estimate, median of 909 links); its first ECO stage ended at -35.5 ps on the west slice's valid copies, and its second gave the four worst copies launch taps about 110 ps earlier and ended at +9.2 ps of setup and +10.7 ps of hold (run route-fritzlar_rdx-copies). Sign-off's timing checks on that final (scratch) pass every setup, hold, output, slew and capacitance item in both modes and fail port skew at FF: 50.6 ps at the reset synchronizer's three registers, 29.7 ps ahead of the mean at SS, where the ECO's early-leaf rule read. The rounds now also take leaves more than 40 ps ahead at any corner: the second ECO stage run again with that rule in scratch (its first stage not run again) passes all of sign-off's timing checks, port skew 46.7 ps at FF; no final stage ran on it. Sign-off's ir check, tried again on that final, did not run, since the splitter has no final GDS.
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window). The splitter, routed before ECO, passes setup in shift at every corner (+3,579.0 ps at SS, from `scan_en` to the radix clock gate) and misses hold in shift on the same paths as in the functional mode (-80.9 ps at FF; scratch, run route-rdx_splitter-unpadded).
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
 - `rdx_splitter` synthesizes to 44,036 cells against the 40,000 planned in its locked limits (42,240 before the distribution copies; sign-off's size check allows 1.5 times that; run synth-rdx_splitter-copies).
