@@ -8,8 +8,8 @@ Cause
 -----
 
 Three chunks of 32 iterations each had ended at the same 2 markers at the band's west end (run
-route-rdx_splitter-unpadded). The route stage failed after a fourth chunk that brought no gain, and left no
-database for the ECO rounds. Those rounds route every net of the band again from a new global route
+route-rdx_splitter-unpadded). Under the stage's rule a fourth chunk that brought no gain would fail the stage, which
+then leaves no database for the ECO rounds. Those rounds route every net of the band again from a new global route
 (``::eco_full_route``), so the route stage's wires serve only the extraction that the first round repairs on.
 
 Trial: mirroring the cells at the markers
@@ -44,10 +44,10 @@ Fix
   ``flow/levels/rdx_splitter.route.tcl``). From the saved second chunk the stage ended at once: ``route: 2
   violations left after 2 chunks, no fewer than the chunk before``.
 - ``flow/eco.tcl``: one pass a round for the splitter (``::eco_passes 1``), since a full route of the band takes
-  about three hours on 8 threads; the second round starts from the first round's routed database and its
+  three hours and more on 8 threads; the second round starts from the first round's routed database and its
   extraction.
-- ``flow/route_markers.tcl``: the mirroring step moved into the ECO round, within the round's own session, where
-  the router keeps its pin access: up to 20 markers left after the round's route, 16 iterations at a time, up to
+- ``flow/route_markers.tcl``: the mirroring step moved into the ECO round, in the round's own session after its
+  route, not in a new session on a saved database: up to 20 markers left after the round's route, 16 iterations at a time, up to
   three times. Its report reader fails on a report whose markers it cannot all read (seen on a garbled report).
 
 Results
@@ -59,9 +59,9 @@ route-rdx_splitter-unpadded on the same database.
 
 First ECO round (one pass), on the route stage's extraction:
 
-- launch clocks: 13 late registers launch setup misses; none got a tap (no tap brings the four
-  ``g_group[0].distribution_select`` registers at about 648 ps nearer the mean of 602.1 ps; the others' inputs lack
-  the slack);
+- launch clocks: 13 late registers launch setup misses; none got a tap: no tap brings the four
+  ``g_group[0].distribution_select`` registers at about 648 ps nearer the mean of 602.1 ps, and the others keep
+  their clocks, since their inputs' setup slack (-73.7 to +54.3 ps) does not allow the tap;
 - slew: 546 violations, 615 buffers in 526 nets and 224 cells resized; 13 nets over their limit buffered after;
 - hold: 786 endpoints, 584 hold buffers, -81.2 ps to +5.0 ps on the round's estimate;
 - setup: 834 endpoints, -146.8 ps to -18.9 ps (1 endpoint left, ``link0_data[166]_reg/D``), 445 cells resized (233
@@ -72,6 +72,35 @@ The round's detailed route read, by iteration:
 
 .. code-block:: text
 
-   49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142
+   49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 123 127 118 118 79 44 43 43 19 19 12 12
+   12 5 5
 
-It was still routing at landing, and the round's database was not written.
+The route's first chunk on the same tree had read 96 at its seventeenth iteration and 2 from its thirtieth. The round
+was stopped in its thirtieth iteration, at 5 violations, about 4 h after its start; its database was not
+written, so the round starts again from the route stage's database.
+
+Where the time goes
+-------------------
+
+The router's own times per iteration (DRT-0267) show two phases. Iterations 0 to 3 took 20.9, 21.9, 20.1 and 11.4
+min at about 7.5 threads' worth of CPU each (cpu time 2 h 39 min for 20 min 57 s at the first). From the ninth on,
+at 943 markers and fewer, each took 7 to 15 min on 1.3 to 2.8 threads' worth (the fifteenth: 19 min 53 s of CPU in
+15 min 13 s). In the route stage's first chunk the markers were all within x < 20 um from the fourteenth iteration
+on (97 of 99 at the fourteenth, 96 of 96 at the seventeenth, in 20 um bins of its per-iteration reports), so the late
+iterations work on the band's west end alone, and more threads would shorten only the early ones.
+
+The west end on the route stage's database (scratch count, cells by their centre in 2 um bins of the 40.1 um band):
+
+.. code-block:: text
+
+   x  2- 4 um:  371 cells, 188 hold buffers, 80% of the area
+   x  4- 6 um:  385 cells, 162 hold buffers, 89% of the area
+   x  6- 8 um:  387 cells, 149 hold buffers, 90% of the area
+   x  8-10 um:  404 cells, 163 hold buffers, 86% of the area
+   x 10-12 um:  384 cells, 124 hold buffers, 75% of the area
+   x 12-14 um:  405 cells,  86 hold buffers, 72% of the area
+   x 20-22 um:  328 cells,   2 hold buffers, 54% of the area
+   west edge pin shapes: 520 (M4 297, M6 223)
+
+786 of the band's hold buffers lie in x = 2 to 12 um, where the cells take 75 to 90% of the area, against about 54%
+from x = 20 um on.
