@@ -104,3 +104,8 @@ The west end on the route stage's database (scratch count, cells by their centre
 
 786 of the band's hold buffers lie in x = 2 to 12 um, where the cells take 75 to 90% of the area, against about 54%
 from x = 20 um on.
+
+Stamps: the splitter's tree-stage stamp was rewritten, not rerun, for the change to ``flow/eco_clock.tcl`` at
+21f9861, which adds an any-corner limit to ``delay_early``; the tree stage calls only ``advance_late`` from that
+file. The group's two ECO stamps were rewritten for 365488b and 21f9861, whose new paths the group takes none of (no
+marker left after its ECO routes, two passes a round, no early-port limit).
