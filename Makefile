@@ -263,7 +263,7 @@ define eco_rule
 $(OUT)/$(2).odb: $(OUT)/$(1).odb $(OUT)/$(1).spef $(CELL_LIBS_FF) FORCE
 	FAST_LIBS="$(CELL_LIBS_FF)" ECO_SOURCE=$(1) ECO_TARGET=$(2) \
 	$(STAMP) $(OUT)/$(2).stamp --log $(OUT)/logs/$(2).log --outputs $$@ \
-	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl flow/route_retry.tcl flow/route_markers.tcl flow/port_clock.tcl flow/eco_clock.tcl $(ECO_TCL) \
+	  --inputs $(OUT)/$(1).odb $(OUT)/$(1).spef flow/eco.tcl flow/route_retry.tcl flow/route_markers.tcl flow/port_clock.tcl flow/eco_clock.tcl flow/clock_split.tcl $(ECO_TCL) \
 	    $(GLOBAL_ROUTE_TCL) $(GLOBAL_ROUTE_INPUTS) $(FLOW_SCRIPTS) \
 	    $(TIMING) $(CELL_LIBS_FF) $(FAST_MACRO_LIBS) \
 	  -- $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl

@@ -2,7 +2,38 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set source $::env(OUT)/$::env(ECO_SOURCE)
 set target $::env(OUT)/$::env(ECO_TARGET)
-read_db $source.odb
+
+# a round that routes every net again saves its work on the way: its database after the repairs and the global
+# route, and after each chunk of its detailed route (see eco_route_full below), with a ledger under the stage's input
+# digest (flow/stamp.py) and the thread count. a round started again on the same inputs goes on from the last
+# database saved, without its repairs; its marker steps are not saved and run again.
+set part $target.part.odb
+set ledger $target.part.txt
+set part_key ""
+if {[info exists ::env(STAMP_DIGEST)]} {
+  set part_key $::env(STAMP_DIGEST)-$::env(THREADS)
+}
+set resumed 0
+set resume_pass 1
+set history {}
+if {$part_key ne "" && [file exists $part] && [file exists $ledger]} {
+  set handle [open $ledger]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[lindex $lines 0] eq $part_key} {
+    set resumed 1
+    set resume_pass [lindex $lines 1]
+    set history [lrange $lines 2 end]
+  }
+}
+if {$resumed} {
+  puts "eco: going on from $part, pass $resume_pass repaired and globally routed, violations after each chunk of\
+    its detailed route: [join $history {, }]"
+  read_db $part
+} else {
+  file delete -force $part $ledger
+  read_db $source.odb
+}
 
 # both corners in one session, each on the extraction of the routed database, with each partition's view of that
 # corner. the resizer finds no estimate for the nets that it changes (EST-0027) and judges them without their wires.
@@ -14,8 +45,11 @@ foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
 foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_spef -corner slow $source.spef
-read_spef -corner fast $source.spef
+# the source's extraction serves the repairs; a round going on from its saved route needs none until its own
+if {!$resumed} {
+  read_spef -corner slow $source.spef
+  read_spef -corner fast $source.spef
+}
 set ::clock_tree_built 1
 read_constraints
 
@@ -197,109 +231,194 @@ if {[info exists ::eco_passes]} {
   set passes $::eco_passes
 }
 
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set before [signal_nets]
-  set placed [instance_places]
-  if {!$full_route} {
-    global_route -start_incremental
+# the saved part and its ledger are replaced together
+proc save_part {pass history} {
+  if {$::part_key eq ""} {
+    return
   }
-  puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
-    [format %.1f [sta::worst_slack -min]] ps"
+  write_db $::part.new
+  set handle [open $::ledger.new w]
+  puts $handle $::part_key
+  puts $handle $pass
+  foreach count $history {
+    puts $handle $count
+  }
+  close $handle
+  file rename -force $::part.new $::part
+  file rename -force $::ledger.new $::ledger
+}
 
-  # a level may move the clocks of its setup misses' late launching registers, and of its late port registers,
-  # toward the register mean, in the first round, ahead of its repairs (::eco_launch_limit and ::eco_port_limit,
-  # ps after the mean; flow/eco_clock.tcl)
-  if {$pass == 1 && [info exists ::eco_launch_limit]} {
-    source $::env(FLOW_DIR)/port_clock.tcl
-    source $::env(FLOW_DIR)/eco_clock.tcl
-    set port_limit ""
-    if {[info exists ::eco_port_limit]} {
-      set port_limit $::eco_port_limit
-    }
-    eco_clock::repair $::eco_launch_limit 10.0 2000 $port_limit
-    # and may delay port leaves that arrive early (::eco_early_port_limit, ps ahead of the mean at the slowest
-    # corner, and ::eco_early_port_limit_any, ps ahead of it at any corner)
-    if {[info exists ::eco_early_port_limit]} {
-      set any_limit ""
-      if {[info exists ::eco_early_port_limit_any]} {
-        set any_limit $::eco_early_port_limit_any
-      }
-      eco_clock::delay_early $::eco_early_port_limit 4 $any_limit
-    }
-  }
-
-  # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-  if {[llength $weak_repeaters]} {
-    set_dont_use $weak_repeaters
-  }
-  repair_design -slew_margin $slew_margin -cap_margin 10
-  if {[llength $weak_repeaters]} {
-    unset_dont_use $weak_repeaters
-  }
-  buffer_violators
-  unset_dont_use {HB*xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  set_dont_use {HB*xp67_ASAP7_75t_*}
-  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-  # only new and resized cells are legalized. the others are locked for the step and placed again after it.
-  set locked {}
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
-      $instance setPlacementStatus LOCKED
-      lappend locked $instance
-    }
-  }
-  detailed_placement
-  foreach instance $locked {
-    $instance setPlacementStatus PLACED
-  }
-  global_connect
-  check_placement -verbose
-
-  # wires of nets whose pins changed, moved or were resized are routed again
-  set after [signal_nets]
-  set rerouted 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "eco: pass $pass, $rerouted nets to route again"
-  if {$rerouted == 0} {
-    if {!$full_route} {
-      global_route -end_incremental
-    }
-    break
-  }
-  if {$full_route} {
-    set cleared 0
-    dict for {name pins} $after {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "eco: pass $pass, wires of $cleared more nets cleared, every net routed again"
-    global_route -allow_congestion -congestion_iterations $congestion_iterations \
-      -congestion_report_file [report_path]/$::env(ECO_TARGET).congestion.rpt
-  } else {
-    global_route -end_incremental
-  }
-  detailed_route_with_retries $::env(ECO_TARGET)
-  set report [report_path]/$::env(ECO_TARGET).drc.rpt
+proc report_violations {report} {
   set handle [open $report]
   set violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
+  return $violations
+}
+
+# the full route runs in chunks of the level's ::eco_route_chunk iterations (the router's 64 when unset), each saved.
+# it ends at a chunk that leaves no violation, or no more than 20 for the marker steps below, and fails when three
+# chunks in a row bring the count no lower than before them (as flow/route_chunks.tcl). a round whose result the
+# next round routes again may stop after a few iterations of its level's own (::eco_route_partial, a dict of stage
+# names and iteration counts): its database serves the extraction that the next round repairs on, and its markers
+# stand in its report.
+proc eco_route_full {pass} {
+  set name $::env(ECO_TARGET)
+  set chunk 64
+  if {[info exists ::eco_route_chunk]} {
+    set chunk $::eco_route_chunk
+  }
+  set partial ""
+  if {[info exists ::eco_route_partial] && [dict exists $::eco_route_partial $name]} {
+    set partial [dict get $::eco_route_partial $name]
+    set chunk $partial
+  }
+  while {1} {
+    set count [llength $::history]
+    if {$count} {
+      set last [lindex $::history end]
+      if {$last == 0 || $partial ne "" || $last <= 20} {
+        break
+      }
+      if {$count >= 4} {
+        set before [tcl::mathfunc::min {*}[lrange $::history 0 end-3]]
+        set recent [tcl::mathfunc::min {*}[lrange $::history end-2 end]]
+        if {$recent >= $before} {
+          error "eco: not converging, [join $::history {, }] violations after each chunk of $chunk iterations"
+        }
+      }
+    }
+    route_markers::clear_categories
+    detailed_route_with_retries $name.chunk[expr {$count + 1}] $chunk
+    set violations [report_violations [report_path]/$name.chunk[expr {$count + 1}].drc.rpt]
+    lappend ::history $violations
+    puts "eco: pass $pass, chunk [llength $::history] of $chunk iterations, $violations violations"
+    save_part $pass $::history
+  }
+  file copy -force [report_path]/$name.chunk[llength $::history].drc.rpt [report_path]/$name.drc.rpt
+  if {$partial ne ""} {
+    puts "eco: pass $pass, route stopped after $partial iterations for the next round's extraction,\
+      [lindex $::history end] violations left"
+  }
+}
+
+for {set pass $resume_pass} {$pass <= $passes} {incr pass} {
+  if {$resumed && $pass == $resume_pass} {
+    puts "eco: pass $pass repaired and globally routed in the saved part"
+  } else {
+    set before [signal_nets]
+    set placed [instance_places]
+    if {!$full_route} {
+      global_route -start_incremental
+    }
+    puts "eco: pass $pass before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+      [format %.1f [sta::worst_slack -min]] ps"
+
+    # a level may split its clock leaves whose sinks' slew is over a limit, in the first pass of a round
+    # (::eco_clock_split, {limit ps, stretch um}; flow/clock_split.tcl), ahead of the clock moves below
+    if {$pass == 1 && [info exists ::eco_clock_split]} {
+      source $::env(FLOW_DIR)/clock_split.tcl
+      clock_split::split {*}$::eco_clock_split
+    }
+
+    # a level may move the clocks of its setup misses' late launching registers, and of its late port registers,
+    # toward the register mean, in the first round, ahead of its repairs (::eco_launch_limit and ::eco_port_limit,
+    # ps after the mean; flow/eco_clock.tcl)
+    if {$pass == 1 && [info exists ::eco_launch_limit]} {
+      source $::env(FLOW_DIR)/port_clock.tcl
+      source $::env(FLOW_DIR)/eco_clock.tcl
+      set port_limit ""
+      if {[info exists ::eco_port_limit]} {
+        set port_limit $::eco_port_limit
+      }
+      eco_clock::repair $::eco_launch_limit 10.0 2000 $port_limit
+      # and may delay port leaves that arrive early (::eco_early_port_limit, ps ahead of the mean at the slowest
+      # corner, and ::eco_early_port_limit_any, ps ahead of it at any corner)
+      if {[info exists ::eco_early_port_limit]} {
+        set any_limit ""
+        if {[info exists ::eco_early_port_limit_any]} {
+          set any_limit $::eco_early_port_limit_any
+        }
+        eco_clock::delay_early $::eco_early_port_limit 4 $any_limit
+      }
+    }
+
+    # slew first, on the scan enable's tree too, then hold with the scan enable free as in the tree stage, then setup
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    if {[llength $weak_repeaters]} {
+      set_dont_use $weak_repeaters
+    }
+    repair_design -slew_margin $slew_margin -cap_margin 10
+    if {[llength $weak_repeaters]} {
+      unset_dont_use $weak_repeaters
+    }
+    buffer_violators
+    unset_dont_use {HB*xp67_ASAP7_75t_*}
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use {HB*xp67_ASAP7_75t_*}
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+    # only new and resized cells are legalized. the others are locked for the step and placed again after it.
+    set locked {}
+    foreach instance [$block getInsts] {
+      set name [$instance getName]
+      if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+          && [dict get $placed $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+      }
+    }
+    detailed_placement
+    foreach instance $locked {
+      $instance setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+
+    # wires of nets whose pins changed, moved or were resized are routed again
+    set after [signal_nets]
+    set rerouted 0
+    dict for {name pins} $after {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr rerouted
+      }
+    }
+    puts "eco: pass $pass, $rerouted nets to route again"
+    if {$rerouted == 0} {
+      if {!$full_route} {
+        global_route -end_incremental
+      }
+      break
+    }
+    if {$full_route} {
+      set cleared 0
+      dict for {name pins} $after {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      puts "eco: pass $pass, wires of $cleared more nets cleared, every net routed again"
+      global_route -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file [report_path]/$::env(ECO_TARGET).congestion.rpt
+      set history {}
+      save_part $pass $history
+    } else {
+      global_route -end_incremental
+    }
+  }
+  if {$full_route} {
+    eco_route_full $pass
+  } else {
+    detailed_route_with_retries $::env(ECO_TARGET)
+  }
+  set report [report_path]/$::env(ECO_TARGET).drc.rpt
+  set violations [report_violations $report]
   # up to 20 markers left: the cells at them mirrored and their nets routed again, 16 iterations at a time, up to
   # three times (flow/route_markers.tcl)
   for {set step 1} {$step <= 3 && $violations > 0 && $violations <= 20} {incr step} {
@@ -307,9 +426,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set name $::env(ECO_TARGET).markers$step
     detailed_route_with_retries $name 16
     set report [report_path]/$name.drc.rpt
-    set handle [open $report]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
+    set violations [report_violations $report]
     puts "eco: pass $pass, $violations violations after routing at the markers ($step)"
   }
   puts "eco: pass $pass, $violations violations after detailed route"
@@ -331,3 +448,4 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 
 write_db $target.odb
+file delete -force $part $ledger

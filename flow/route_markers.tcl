@@ -116,4 +116,13 @@ namespace eval route_markers {
     puts "route markers: [llength $mirrored] cells mirrored, wires of [dict size $nets] nets to route again"
     return [list $mirrored [dict keys $nets]]
   }
+
+  # the router keeps its markers in the database, a category for each iteration, and counts those of a route before
+  # with its own (flow/route_chunks.tcl, which keeps its own copy of this step since it is an input of the route
+  # stage): they are destroyed before each chunk of an ECO round's full route
+  proc clear_categories {} {
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
 }

@@ -45,7 +45,11 @@ def main():
     if os.path.exists(arguments.stamp):
         os.remove(arguments.stamp)
     log = open(arguments.log, "w") if arguments.log else None
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    # the stage sees its own input digest, so that a stage that saves its work on the way (flow/eco.tcl) can tell
+    # whether a saved part belongs to the same inputs
+    environment = dict(os.environ, STAMP_DIGEST=current)
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               env=environment)
     for line in process.stdout:
         sys.stdout.write(line)
         if log:

@@ -73,19 +73,21 @@ The round's detailed route read, by iteration:
 .. code-block:: text
 
    49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 123 127 118 118 79 44 43 43 19 19 12 12
-   12 5 5
+   12 5 5 5 5 5
 
 The route's first chunk on the same tree had read 96 at its seventeenth iteration and 2 from its thirtieth. The round
-was stopped in its thirtieth iteration, at 5 violations, about 4 h after its start; its database was not
-written, so the round starts again from the route stage's database.
+was stopped in its 33rd iteration, at 5 violations since its 28th, about 4 h after its start; its database was not
+written, so the round starts again from the route stage's database. (This record first gave 29 iterations, from the
+log's tail as read at the stop; the full log, read again in the next session, holds 32 finished iterations.)
 
 Where the time goes
 -------------------
 
-The router's own times per iteration (DRT-0267) show two phases. Iterations 0 to 3 took 20.9, 21.9, 20.1 and 11.4
-min at about 7.5 threads' worth of CPU each (cpu time 2 h 39 min for 20 min 57 s at the first). From the ninth on,
-at 943 markers and fewer, each took 7 to 15 min on 1.3 to 2.8 threads' worth (the fifteenth: 19 min 53 s of CPU in
-15 min 13 s). In the route stage's first chunk the markers were all within x < 20 um from the fourteenth iteration
+The router's own times per iteration (DRT-0267) show three phases. Iterations 0 to 3 took 20.9, 21.9, 20.1 and 11.4
+min at about 7.5 threads' worth of CPU each (cpu time 2 h 39 min for 20 min 57 s at the first), and iterations 4 to
+8 took 3 to 6 min each. From the ninth to the eighteenth, at 943 markers and fewer, each took 7 to 17 min on 1.1 to
+2.8 threads' worth (the fifteenth: 19 min 53 s of CPU in 15 min 13 s). From the nineteenth on, at 44 markers and
+fewer, each took 5 s to 9 min. The 32 iterations took 3 h 43 min, the first 20 of them 3 h 13 min. In the route stage's first chunk the markers were all within x < 20 um from the fourteenth iteration
 on (97 of 99 at the fourteenth, 96 of 96 at the seventeenth, in 20 um bins of its per-iteration reports), so the late
 iterations work on the band's west end alone, and more threads would shorten only the early ones.
 

@@ -541,7 +541,7 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
    * - route-rdx_splitter-markers
      - 365488b
      - rdx_splitter (the tree of route-rdx_splitter-unpadded)
-     - route stage ended at 2 markers after 2 chunks; first ECO round stopped in its route (5 violations after 29 iterations)
+     - route stage ended at 2 markers after 2 chunks; first ECO round stopped in its route (5 violations after 32 iterations)
      - -149.4 routed (route stage report); -18.9 estimated after the first round's repairs
      - -30,783.6 routed
      - -80.9 at FF, -46.4 at SS routed; +5.0 estimated after the first round's hold repair

@@ -33,3 +33,31 @@ set ::eco_passes 1
 # loads over the band's long wires, already start the worst routed setup paths (-166.2 ps at SS from
 # g_group[0].distribution_select[10]_reg into the word queue, run route-rdx_splitter-holdrc)
 set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+
+# the first round's route stops after 4 iterations (::eco_route_partial): the second round routes every net of the
+# band again, so the first round's route serves only the extraction that the second round repairs on, and every net
+# has its wires from the first iteration on. the first round run in full read 49,620, 19,572, 18,885 and 4,569
+# violations after its first four iterations, 21, 22, 20 and 11 min each, and 5 from its 28th iteration on; its 32
+# iterations took 3 h 43 min, and with markers left the router goes on to its 64 (run route-rdx_splitter-markers).
+# the second round's route runs in chunks of 20 iterations, each saved, so that a round stopped at the end of a
+# session goes on from its last chunk: that run's first 20 iterations took 3 h 13 min and left 44 violations. a chunk
+# that leaves up to 20 goes to the marker steps (flow/eco.tcl).
+set ::eco_route_partial {5_2_eco 4}
+set ::eco_route_chunk 20
+
+# the second round's clock moves, measured on the route stage's extraction (run route-rdx_splitter-rounds). the first
+# round ran without them, and the second round's route replaces its wires.
+# - 32 port leaves, each of registers that only capture inputs, stand 47 to 80 ps ahead of the register mean at SS
+#   (473 registers over sign-off's 50 ps port skew), by the tree stage's 45 ps input lead and the band's spread,
+#   while those registers' D pins keep 22 to 55 ps of hold slack at FF. a leaf more than 30 ps ahead at SS, or 40 ps
+#   at any corner, gets a buffer ahead of its registers, up to four times (flow/eco_clock.tcl).
+# - 270 register and clock-gate clock pins read over 60 ps of slew at SS, up to 125.8 ps, on leaves that reach up to
+#   148 um along the band. the leaves with a clock pin over 45 ps at SS are split into stretches of at most 20 um,
+#   each with its own buffer (flow/clock_split.tcl): 125 leaves and 367 buffers there, with the placement estimate's
+#   worst clock pin from 98.8 to 60.0 ps at SS, and that one a repeater's single far register, which now gets a
+#   buffer halfway.
+if {$::env(ECO_TARGET) eq "5_3_eco"} {
+  set ::eco_early_port_limit 30.0
+  set ::eco_early_port_limit_any 40.0
+  set ::eco_clock_split {45.0 20.0}
+}

@@ -1,0 +1,68 @@
+route-rdx_splitter-rounds
+=========================
+
+The splitter's two ECO rounds on the route stage's database of run route-rdx_splitter-markers
+(``make build/rdx_splitter/5_3_eco.odb LEVEL=rdx_splitter THREADS=8``), with the rounds' route saved on the way and
+the second round's clock moves.
+
+Cause
+-----
+
+Run route-rdx_splitter-markers: the first round's full route of the band took 3 h 43 min for 32 iterations and
+stood at 5 violations from its 28th iteration on; with markers left the router goes on to its 64 iterations, and a
+round stopped before its end kept nothing. Two such rounds take more than a working session.
+
+Fixes
+-----
+
+- ``flow/eco.tcl``: a round that routes every net again saves its database after its repairs and global route, and
+  after each chunk of its detailed route (``::eco_route_chunk`` iterations), with a ledger under the stage's input
+  digest (``flow/stamp.py`` now gives the stage its digest as ``STAMP_DIGEST``) and the thread count. A round started
+  again on the same inputs goes on from the last database saved, without its repairs; its marker steps are not
+  saved. A chunk that leaves up to 20 violations goes to the marker steps, and three chunks in a row that bring the
+  count no lower stop the stage.
+- A round whose result the next round routes again may stop its route after a few iterations
+  (``::eco_route_partial``): the splitter's first round stops after 4, since the second round's repairs need only its
+  extraction, and every net has its wires from the first iteration on.
+- The splitter's second round routes in chunks of 20 iterations (3 h 13 min and 44 violations left in the run
+  before), so that a chunk is saved within a session.
+- The splitter's second round moves clocks ahead of its repairs (``flow/levels/rdx_splitter.eco.tcl``): port leaves
+  more than 30 ps ahead of the mean at SS, or 40 ps at any corner, get a buffer ahead of their registers
+  (``flow/eco_clock.tcl``), and clock leaves with a clock pin over 45 ps of slew at SS are split into stretches of at
+  most 20 um along the band, each with its own buffer (new ``flow/clock_split.tcl``).
+
+Test of the saved route (scratch, on the group)
+-----------------------------------------------
+
+The group's ECO script run in a scratch folder on a copy of its route stage's database, at 4 threads, with a full
+route and a partial route of one iteration set for the test alone: the round saved its part after the global route;
+stopped in its detailed route and started again with the same digest, it went on from the part ("pass 1 repaired and
+globally routed in the saved part") without repairing again, routed its one iteration (1,049 violations), saved the
+chunk and went on to its second pass. The group's own ECO settings route incrementally and are unchanged.
+
+Probes on the route stage's database (scratch)
+----------------------------------------------
+
+Port registers, on the route stage's extraction, both corners loaded: the register mean is 602.1 ps at SS and
+373.6 ps at FF. 473 port registers, in 32 leaves, stand more than 45 ps ahead of the mean at some corner, all of
+them registers that only capture inputs; the worst, ``port_data[266]_reg`` on ``clknet_port_15``, 79.6 ps at SS and
+49.6 ps at FF. Their D pins keep 22.4 to 55.0 ps of hold slack at FF (leaf minimums), so a later clock there costs
+few hold buffers.
+
+Clock slew, each corner loaded alone: 182 register and clock-gate clock pins over 55 ps at TT in 45 leaf nets, up to
+115.2 ps at ``u_west_buffer.g_head_slice[3].head_select_entry_n[4]_reg/CLK`` (leaf ``clknet_leaf_43_clk_regs``, a
+BUFx12 driving 18 sinks over 145.5 x 7.3 um); at SS 270 pins over 60 ps, up to 125.8 ps. The leaves reach 50 to
+148 um along the band, where the tree builder's clusters were to stay within 30 um; the wire sets the slew. SS reads
+1.09 to 1.17 times TT on the same pins.
+
+The split on a copy of that database (SS alone): with a limit of 45 ps and stretches of 20 um, 125 leaves and 369
+buffers; with the placement estimate (M5 clock wires, M3 signal wires) the clock pins over 60 ps went from 152 to 1
+(worst 98.8 to 60.0 ps, at a repeater's single far register 87 um from it, which the limit did not select on the
+extraction), over 45 ps from 439 to 8. Legalization after it moved cells by 0.9 um at most. A limit of 60 ps with
+stretches of 40 um left 3 over 60 ps (52 leaves). The placement estimate read lower than the extraction (152 against
+270 pins over 60 ps), so the limit is set below sign-off's.
+
+Results
+-------
+
+(The rounds are running.)
