@@ -255,12 +255,12 @@ proc report_violations {report} {
   return $violations
 }
 
-# the full route runs in chunks of the level's ::eco_route_chunk iterations (the router's 64 when unset), each saved.
-# it ends at a chunk that leaves no violation, or no more than 20 for the marker steps below, and fails when three
-# chunks in a row bring the count no lower than before them (as flow/route_chunks.tcl). a round whose result the
-# next round routes again may stop after a few iterations of its level's own (::eco_route_partial, a dict of stage
-# names and iteration counts): its database serves the extraction that the next round repairs on, and its markers
-# stand in its report.
+# the full route runs in chunks to the level's ::eco_route_chunk (the router's -droute_end_iter, which runs
+# iterations 0 to that number; 64 when unset), each saved. it ends at a chunk that leaves no violation, or no more
+# than 20 for the marker steps below, and fails when three chunks in a row bring the count no lower than before them
+# (as flow/route_chunks.tcl). a round whose result the next round routes again may stop early (::eco_route_partial,
+# a dict of stage names and -droute_end_iter values): its database serves the extraction that the next round
+# repairs on, and its markers stand in its report.
 proc eco_route_full {pass} {
   set name $::env(ECO_TARGET)
   set chunk 64
@@ -296,7 +296,7 @@ proc eco_route_full {pass} {
   }
   file copy -force [report_path]/$name.chunk[llength $::history].drc.rpt [report_path]/$name.drc.rpt
   if {$partial ne ""} {
-    puts "eco: pass $pass, route stopped after $partial iterations for the next round's extraction,\
+    puts "eco: pass $pass, route stopped after iteration $partial for the next round's extraction,\
       [lindex $::history end] violations left"
   }
 }

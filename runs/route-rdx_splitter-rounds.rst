@@ -8,23 +8,23 @@ the second round's clock moves.
 Cause
 -----
 
-Run route-rdx_splitter-markers: the first round's full route of the band took 3 h 43 min for 32 iterations and
-stood at 5 violations from its 28th iteration on; with markers left the router goes on to its 64 iterations, and a
-round stopped before its end kept nothing. Two such rounds take more than a working session.
+Run route-rdx_splitter-markers: the first round's full route of the band took 3 h 43 min for iterations 0 to 31 and
+stood at 5 violations from iteration 27 on; with markers left the router goes on to iteration 64, and a round
+stopped before its end kept nothing. Two such rounds take more than a working session.
 
 Fixes
 -----
 
 - ``flow/eco.tcl``: a round that routes every net again saves its database after its repairs and global route, and
-  after each chunk of its detailed route (``::eco_route_chunk`` iterations), with a ledger under the stage's input
-  digest (``flow/stamp.py`` now gives the stage its digest as ``STAMP_DIGEST``) and the thread count. A round started
-  again on the same inputs goes on from the last database saved, without its repairs; its marker steps are not
-  saved. A chunk that leaves up to 20 violations goes to the marker steps, and three chunks in a row that bring the
+  after each chunk of its detailed route (to ``::eco_route_chunk``, the router's ``-droute_end_iter``, which runs
+  iterations 0 to that number), with a ledger under the stage's input digest (``flow/stamp.py`` now gives the stage
+  its digest as ``STAMP_DIGEST``) and the thread count. A round started again on the same inputs goes on from the
+  last database saved, without its repairs; its marker steps are not saved. A chunk that leaves up to 20 violations goes to the marker steps, and three chunks in a row that bring the
   count no lower stop the stage.
-- A round whose result the next round routes again may stop its route after a few iterations
-  (``::eco_route_partial``): the splitter's first round stops after 4, since the second round's repairs need only its
-  extraction, and every net has its wires from the first iteration on.
-- The splitter's second round routes in chunks of 20 iterations (3 h 13 min and 44 violations left in the run
+- A round whose result the next round routes again may stop its route early (``::eco_route_partial``): the
+  splitter's first round stops after iteration 4, since the second round's repairs need only its extraction, and
+  every net has its wires from the first iteration on.
+- The splitter's second round routes in chunks to iteration 20 (3 h 16 min and 43 violations left in the run
   before), so that a chunk is saved within a session.
 - The splitter's second round moves clocks ahead of its repairs (``flow/levels/rdx_splitter.eco.tcl``): port leaves
   more than 30 ps ahead of the mean at SS, or 40 ps at any corner, get a buffer ahead of their registers

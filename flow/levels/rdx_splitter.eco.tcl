@@ -34,14 +34,15 @@ set ::eco_passes 1
 # g_group[0].distribution_select[10]_reg into the word queue, run route-rdx_splitter-holdrc)
 set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
 
-# the first round's route stops after 4 iterations (::eco_route_partial): the second round routes every net of the
-# band again, so the first round's route serves only the extraction that the second round repairs on, and every net
-# has its wires from the first iteration on. the first round run in full read 49,620, 19,572, 18,885 and 4,569
-# violations after its first four iterations, 21, 22, 20 and 11 min each, and 5 from its 28th iteration on; its 32
-# iterations took 3 h 43 min, and with markers left the router goes on to its 64 (run route-rdx_splitter-markers).
-# the second round's route runs in chunks of 20 iterations, each saved, so that a round stopped at the end of a
-# session goes on from its last chunk: that run's first 20 iterations took 3 h 13 min and left 44 violations. a chunk
-# that leaves up to 20 goes to the marker steps (flow/eco.tcl).
+# the first round's route stops after iteration 4 (::eco_route_partial, the router's -droute_end_iter, which
+# runs iterations 0 to 4): the second round routes every net of the band again, so the first round's route serves
+# only the extraction that the second round repairs on, and every net has its wires from the first iteration on. the
+# first round run in full read 49,620, 19,572, 18,885, 4,569 and 2,458 violations after iterations 0 to 4, 21, 22,
+# 20, 11 and 6 min each, and 5 from its 27th iteration on; iterations 0 to 31 took 3 h 43 min, and with markers left
+# the router goes on to its 64th (run route-rdx_splitter-markers). the second round's route runs in chunks to
+# iteration 20, each saved, so that a round stopped at the end of a session goes on from its last chunk: that run's
+# iterations 0 to 20 took 3 h 16 min and left 43 violations. a chunk that leaves up to 20 goes to the marker steps
+# (flow/eco.tcl).
 set ::eco_route_partial {5_2_eco 4}
 set ::eco_route_chunk 20
 

@@ -56,7 +56,7 @@ A level is built with `make place LEVEL=rdx_group` (or `rdx_splitter`, `fritzlar
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole `signoff` at every level, the flat timing across the levels (`tests/flat`), the scan shift and floorplan checks on the final databases and the RTL tests, and fails unless every level gives SIGNOFF PASS and every check passes. It takes hours and runs outside CI. The group (4 threads) and the splitter (8 threads) build side by side, and the partitions' sign-off runs while the top builds (8 threads); the thread counts are pinned by level in `tests/full.py`, since a level's runs repeat exactly only at a fixed count. Its first run to the end took 2.5 hours with the partitions current (run make-signoff); it also runs `tests/ir`, the top's IR drop with each partition's current drawn along its M6 supply pins.
 
-The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since the splitter's ECO rounds route every net again, its route stage may end with up to 20 markers at the first chunk that leaves no fewer than the one before (`::route_stall_limit`, run route-rdx_splitter-markers). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do, in one pass a round, since a full route of the band takes about three hours on 8 threads. After an ECO round's route, up to 20 markers left are cleared by mirroring a cell that has a marker net's pin at the marker and routing the nets there again, up to three times (`flow/route_markers.tcl`); no round has needed it yet. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean at the slowest corner, or more than 40 ps ahead at any corner, a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves; the any-corner limit from run route-fritzlar_rdx-copies); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west). A level with clock wire values of its own (`flow/levels/LEVEL.wire_rc.tcl`) balances its port leaves on them, and a level may bring leaves whose port registers arrive more than `PORT_LATE_LIMIT` ps after the mean forward, from a net above the leaf's buffer or above a clock gate that clocks only such registers (`flow/eco_clock.tcl`); the splitter sets 30 ps, which took its tree stage's port skew on the band's values from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads).
+The incremental global routes after each repair may leave congestion at the splitter and the top (their `flow/global_route_*.tcl`): with congestion not allowed, one such call ran for over an hour on one thread, so those calls allow it, and the route stage stops on any overflow that its congestion report counts. The splitter's global route takes its own layer cuts and 30 rounds of rerouting, and leaves no overflow (run route-rdx_splitter-copies). Before it, a register more than 60 um from its clock leaf's buffer moves to the nearest leaf of the same branch, which took the splitter's global-route setup from -195.4 to -74.7 ps and its worst port register from 53.6 to 75.4 ps after the register mean (run route-rdx_splitter-leaves). A level's route stage stops when setup at global route is below its floor: -50 ps for the group, -100 ps for the splitter and -200 ps for the top. The splitter's global route, with its repeaters kept one site apart, reads -76.3 ps (run route-rdx_splitter-holdrc). The detailed route runs to convergence and the ECO rounds run at every level. The splitter routes in chunks of iterations (`flow/levels/rdx_splitter.route.tcl`, `flow/route_chunks.tcl`): each chunk's database is saved with a key of its inputs, a stage started again on the same inputs goes on from the last chunk, and the stage fails when three chunks bring the count no lower (run route-rdx_splitter-chunks). Since the splitter's ECO rounds route every net again, its route stage may end with up to 20 markers at the first chunk that leaves no fewer than the one before (`::route_stall_limit`, run route-rdx_splitter-markers). Since a chunk started on a saved database reads more violations than the one before it left, a chunk is 32 iterations. In the band's middle (x = 60 to 380 um) each M5 strap pair keeps its via stacks down to the M2 rails at every other rail of its net (`flow/splitter_regions.py`): with a stack at every rail, four in five of the detailed router's markers lay within 0.5 um of a strap pair, and the route had not converged within a session. Before its global route the splitter's route stage solves each supply net's grid with the placement's power and puts back the missing stacks beside every pin over 0.40% of drop (`flow/supply_stacks.tcl`; run route-rdx_splitter-stacks). The splitter's ECO rounds route the whole band again after each round's repairs, as the top's do, in one pass a round, since a full route of the band takes about three hours on 8 threads. A round that routes every net again saves its database after its repairs and global route and after each chunk of its detailed route, under the stage's input digest and thread count, and a round started again on the same inputs goes on from the last one saved (`flow/eco.tcl`). The splitter's first round stops its route after iteration 4, since the second round routes every net again and repairs on the first round's extraction alone, and its second round routes in chunks to iteration 20 (`flow/levels/rdx_splitter.eco.tcl`). The splitter's second round also gives its early port leaves a buffer ahead of their registers and splits each clock leaf with a clock pin over 45 ps of slew at SS into stretches of at most 20 um along the band, each with its own buffer (`flow/clock_split.tcl`; run route-rdx_splitter-rounds). After an ECO round's route, up to 20 markers left are cleared by mirroring a cell that has a marker net's pin at the marker and routing the nets there again, up to three times (`flow/route_markers.tcl`); no round has needed it yet. The top's ECO rounds also give a port leaf more than 25 ps ahead of the register mean at the slowest corner, or more than 40 ps ahead at any corner, a buffer ahead of its registers, and repair slew with 25% of margin (run route-fritzlar_rdx-leaves; the any-corner limit from run route-fritzlar_rdx-copies); a clock buffer left without loads by the launch taps is removed (`flow/eco_clock.tcl`). The top's ECO rounds give the launching registers of setup misses a clock tap up to 110 ps ahead of the register mean where their inputs have the slack (useful skew, `flow/levels/fritzlar_rdx.eco.tcl`), and repair hold to 15 ps (run route-fritzlar_rdx-spans). The top's tree stage moves a register more than 40 um from its clock leaf to a nearer leaf behind the same gate (`flow/clock_leaves.tcl`); the splitter's global-route stage applies the same rule with a 60 um limit. A level may space its M6 pin pairs wider than 5.4 um (`PDN_M6_PITCH` in its level file); no level does. A level may keep the leaves of registers that only capture inputs further ahead of the mean than the tree stage's 15 ps (`PORT_INPUT_LEAD`) and hold its clock wires to a shorter length (`CLOCK_MAX_WIRE`); the splitter sets 45 ps and 100 um, which halve the west inputs' hold buffers (run route-rdx_splitter-west). A level with clock wire values of its own (`flow/levels/LEVEL.wire_rc.tcl`) balances its port leaves on them, and a level may bring leaves whose port registers arrive more than `PORT_LATE_LIMIT` ps after the mean forward, from a net above the leaf's buffer or above a clock gate that clocks only such registers (`flow/eco_clock.tcl`); the splitter sets 30 ps, which took its tree stage's port skew on the band's values from 90.7 to 40.3 ps at SS and its global-route setup from -76.3 to -43.8 ps (run route-rdx_splitter-leads).
 
 ## Contents
 
