@@ -29,11 +29,17 @@ set m6_pitch 5.4
 if {[info exists ::env(PDN_M6_PITCH)] && $::env(PDN_M6_PITCH) ne ""} {
   set m6_pitch $::env(PDN_M6_PITCH)
 }
+# and may place its first M6 pair at an offset of its own from the core's bottom edge (PDN_M6_OFFSET, um), so
+# that the pairs stand clear of both edges
+set m6_offset 0.513
+if {[info exists ::env(PDN_M6_OFFSET)] && $::env(PDN_M6_OFFSET) ne ""} {
+  set m6_offset $::env(PDN_M6_OFFSET)
+}
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $pin_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $pin_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

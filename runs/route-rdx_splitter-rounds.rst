@@ -62,7 +62,35 @@ extraction), over 45 ps from 439 to 8. Legalization after it moved cells by 0.9 
 stretches of 40 um left 3 over 60 ps (52 leaves). The placement estimate read lower than the extraction (152 against
 270 pins over 60 ps), so the limit is set below sign-off's.
 
+First round
+-----------
+
+Started at 11:28 on the content of 2334088's first version of these scripts (``make build/rdx_splitter/5_3_eco.odb
+LEVEL=rdx_splitter THREADS=8``). One pass: repairs, a new global route of every net, and the route to iteration 4:
+
+.. code-block:: text
+
+   violations after iterations 0 to 4:  49620 19572 18885 4569 2458
+   iteration 0: 21 min 8 s (cpu 2 h 42 min); iterations 0 to 4: 1 h 18 min
+
+The same counts as the first round of run route-rdx_splitter-markers, at the same thread count: its repairs and
+route repeat exactly.
+
+On the round's extraction of that route: setup -173.0 ps at SS (256 endpoints, TNS -8.9 ns; scratch, SS alone), hold -37.7 ps, 87 pins
+over their slew or capacitance limit. The worst setup paths run from ``radix_data[453]_reg`` through two HB4xp67 hold
+buffers that the round's hold repair put on its output (``hold25181``, 184.7 ps, and ``hold25182``, 245.3 ps at a
+slew of 316.9 ps into 13.4 fF) into ``g_group[2]`` and ``g_group[3].distribution_data[453]_reg``: the repair judged
+those buffers without their wires (EST-0027). The second round repairs on this extraction.
+
+The stage itself failed after its work: the round's database had been written and extracted when the session read
+its script on from where it stood, and the script had been edited during the run (a comment and the clock-split hook
+inserted above that point; OpenROAD reads its script as it runs, not at its start). It ran the tail of the loop once
+more ("pass 2 after routing") and stopped at a stray brace. Nothing in the script after the pass's extraction changes
+the database, and the edits act on nothing that the first round runs (the hook and the second round's settings are
+set for ``5_3_eco`` alone), so the database written at 13:04 was kept and its stamp written with the current
+digest, not rerun. From then on no input of a running stage was edited.
+
 Results
 -------
 
-(The rounds are running.)
+(The second round is running.)

@@ -8,6 +8,12 @@ PLACE_DENSITY := 0.50
 ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS := M4-M6
 PDN := flow/pdn_partition.tcl
+# the M6 pairs, which are the band's supply pins, centred in the band: from the core's bottom edge at 0.513 um the
+# top pair ends 3.9 um below the core's top edge, and on the first ECO round's database (scratch, the grid built again
+# in full) sign-off's IR check read 0.633% on VDD and 0.714% on VSS, against 0.6%, at the band's west end in that
+# top strip (9.8, 37.5 to 37.8 um); with the first pair at 3.4 um it read 0.468% and 0.457% (run
+# route-rdx_splitter-rounds)
+PDN_M6_OFFSET := 3.4
 
 # global routing with the splitter's own layer cuts
 GLOBAL_ROUTE_TCL := flow/global_route_splitter.tcl
