@@ -90,6 +90,49 @@ the database, and the edits act on nothing that the first round runs (the hook a
 set for ``5_3_eco`` alone), so the database written at 13:04 was kept and its stamp written with the current
 digest, not rerun. From then on no input of a running stage was edited.
 
+IR drop on the first round's database
+-------------------------------------
+
+Sign-off's IR check alone (``signoff run`` on a scratch copy of ``signoff/rdx_splitter.toml`` naming a copy of
+``5_2_eco.odb``, ``--only ir``) failed both nets: VDD 0.633% (4.43 mV at ``clkbuf_port_44``, 9.9 um, 37.5 um) and VSS
+0.714% (5.0 mV at ``hold19839``, 9.8 um, 37.8 um), against 0.6%. The route stage's database had read 0.643% on VSS
+(run route-rdx_splitter-holdrc); the first round's 584 hold buffers and 615 slew buffers added to it. The drop map
+in 10 x 5 um bins (VSS, mV; VDD alike) holds the peak at the west end's top strip:
+
+.. code-block:: text
+
+   y 35-40 um:  5.0 4.6 2.7 2.0 1.5 1.8 1.8 1.7 2.1 1.4 1.6 1.5 2.0 1.8 2.0 1.6   (x = 0 to 160 um)
+   y 30-35 um:  2.8 2.4 1.3 0.8 1.2 1.5 1.6 1.5 1.6 1.5 1.6 1.3 1.7 1.6 1.3 1.4
+   y  0- 5 um:  2.3 1.8 1.0 0.7 1.1 1.7 1.7 1.6 1.5 1.5 1.4 1.4 1.5 1.4 0.9 1.1
+
+The seven M6 pairs, the band's supply pins, start 0.513 um above the core's bottom edge at a pitch of 5.4 um, so the
+top pair's VSS strap ends about 3.9 um below the core's top edge, and the top rows draw their current through the M5
+straps and their stacks over that distance, where the west end's cells are densest. The grid was ripped up and built
+again on copies of the database with ``flow/pdn_partition.tcl`` and three settings (every M5 stack kept, as the west
+end has in the flow), and the same check run on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 pairs
+     - VDD
+     - VSS
+   * - offset 0.513 um, pitch 5.4 um (the flow's)
+     - 0.633% at ``clkbuf_port_44`` (9.9, 37.5)
+     - 0.714% at ``hold19839`` (9.8, 37.8)
+   * - offset 3.4 um, pitch 5.4 um
+     - 0.468% at ``clkbuf_port_9`` (4.6, 2.4)
+     - 0.457% at ``hold19839`` (9.8, 37.8)
+   * - offset 2.93 um, pitch 5.6 um
+     - 0.444% at ``clkbuf_late_1_0`` (247.2, 20.3)
+     - 0.422% at ``clkbuf_port_23`` (8.7, 28.6)
+
+The rebuilt flow grid reproduced the flow's figures exactly. The splitter now takes an offset of 3.4 um
+(``PDN_M6_OFFSET``, b3f6adc), which keeps the pitch and the M6 tracks that the pairs take; the group keeps 0.513 um.
+Since the grid comes with the floorplan, the splitter is built again from its floorplan (scratch folder
+``build/rdx_splitter.v2`` for this session, to global route). The second round below runs on to show how the round
+routes; its database is not the splitter's final.
+
 Results
 -------
 
