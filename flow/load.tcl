@@ -25,6 +25,10 @@ proc read_constraints {{mode func}} {
 
   source $::env(RC_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
+  # a level may keep weak repeaters out of every repair (WEAK_REPEATERS, cell names)
+  if {[info exists ::env(WEAK_REPEATERS)] && $::env(WEAK_REPEATERS) ne ""} {
+    set_dont_use $::env(WEAK_REPEATERS)
+  }
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 }

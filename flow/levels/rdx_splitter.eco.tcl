@@ -32,7 +32,9 @@ set ::eco_passes 1
 # that it splits without their wires, and on this band the place stage's BUFx2 fanout buffers, driving up to 24
 # loads over the band's long wires, already start the worst routed setup paths (-166.2 ps at SS from
 # g_group[0].distribution_select[10]_reg into the word queue, run route-rdx_splitter-holdrc)
-set ::eco_weak_repeaters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+# the level now keeps them out of every repair of every stage (WEAK_REPEATERS, flow/levels/rdx_splitter.mk), so the
+# ECO holds no list of its own, which it would free again after its slew repair
+set ::eco_weak_repeaters {}
 
 # the first round's route stops after iteration 4 (::eco_route_partial, the router's -droute_end_iter, which
 # runs iterations 0 to 4): the second round routes every net of the band again, so the first round's route serves

@@ -15,6 +15,13 @@ PDN := flow/pdn_partition.tcl
 # route-rdx_splitter-rounds)
 PDN_M6_OFFSET := 3.4
 
+# BUFx2 and BUFx3 are kept out of every repair. with the centred M6 pairs the global route read -108.8 ps at SS,
+# below the stage's floor, from g_group[1].u_word_queue.head[0]_reg through fanout buffers BUFx3, BUFx2, BUFx2 and
+# BUFx2 (15 to 24 loads, 173 to 177 ps of slew, 410 ps of the path) into link1_data[85]_reg (run
+# route-rdx_splitter-rounds); the routed setup paths before started at such buffers too (-166.2 ps, run
+# route-rdx_splitter-holdrc), and the ECO's slew repair already kept them out
+WEAK_REPEATERS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+
 # global routing with the splitter's own layer cuts
 GLOBAL_ROUTE_TCL := flow/global_route_splitter.tcl
 GLOBAL_ROUTE_INPUTS := flow/clock_leaves.tcl flow/supply_stacks.tcl flow/via_resistance.tcl
