@@ -133,7 +133,22 @@ Since the grid comes with the floorplan, the splitter is built again from its fl
 ``build/rdx_splitter.v2`` for this session, to global route). The second round below runs on to show how the round
 routes; its database is not the splitter's final.
 
+The splitter built again with the centred pairs
+-----------------------------------------------
+
+In a scratch build folder (``make build/rdx_splitter.v2/5_1_global_route.odb LEVEL=rdx_splitter
+OUT=build/rdx_splitter.v2 THREADS=8``, the synthesis copied from the build folder, since its inputs are unchanged),
+beside the second round:
+
+- on b3f6adc: the tree stage read -240.3 ps of setup at SS (TNS -60.8 ns) and 55,843 cells, against -65.8 ps and
+  54,294 cells on the flow's grid; the global route had no overflow and read -108.8 ps, below the stage's floor of
+  -100 ps, so the stage stopped. The worst path runs from ``g_group[1].u_word_queue.head[0]_reg`` through a BUFx3
+  and three BUFx2 fanout buffers (15 to 24 loads each, 173 to 177 ps of slew, 410 ps of the path) and a BUFx10 on a
+  long wire (229.7 ps) into ``link1_data[85]_reg``.
+- 7249fff keeps BUFx2 and BUFx3 out of every repair of the splitter's stages (``WEAK_REPEATERS``), which the ECO's
+  slew repair already did for the same reason, and the build runs again from its floorplan.
+
 Results
 -------
 
-(The second round is running.)
+(The second round and the build above are running.)
