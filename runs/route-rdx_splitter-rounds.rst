@@ -148,7 +148,32 @@ beside the second round:
 - 7249fff keeps BUFx2 and BUFx3 out of every repair of the splitter's stages (``WEAK_REPEATERS``), which the ECO's
   slew repair already did for the same reason, and the build runs again from its floorplan.
 
-Results
--------
+Second round (on the layout before the centred pairs)
+-----------------------------------------------------
 
-(The second round and the build above are running.)
+Started at 13:08 by a new ``make build/rdx_splitter/5_3_eco.odb LEVEL=rdx_splitter THREADS=8`` on 066a316, after the
+first round's stamp was written. Ahead of its repairs (round's log):
+
+- clock split: 128 leaves over 45 ps at SS, 377 buffers;
+- launch clocks: 12 late registers of 1,655 launching setup misses or at the ports, 5 given a tap; the late port
+  registers ``port_data[256]``, ``[258]`` and ``[262]_reg`` (661.8 to 662.1 ps against a mean of 615.1 ps) keep
+  their clocks, since no tap promised the 60 ps of gain that the rule asks;
+- early port leaves: 37 buffers in 2 rounds.
+
+Repairs on the first round's extraction: slew, 91 buffers in 80 nets and 7 cells resized; hold, 572 endpoints from
+-91.0 ps to +3.0 ps on the round's estimate with 589 hold buffers (RSZ-0064: not every check within the 5 ps margin);
+setup, 337 endpoints from -154.3 ps to -3.6 ps (6 left), 295 cells resized (129 of them to the faster threshold), 48
+pin swaps, 1 clone. 2,607 nets changed; every wire destroyed and the band routed again from a new global route (the
+part saved at 13:25).
+
+Its detailed route, by iteration (violations; minutes):
+
+.. code-block:: text
+
+   52853 21737 21632 7243 4290 3249 2530 2235 2045 1719 1376 962 708 615
+   18.9  20.5  17.2  12.9 7.7  5.9  5.4  4.4  7.2  10.5 11.4 14.5 16.9 16.1
+
+against 49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 for the first round run in full
+(run route-rdx_splitter-markers): about 1.5 to 4 times the markers from the fourth iteration on. It was stopped at
+the end of the session, before its first chunk (to iteration 20) ended, so it saved no route. Its database is not the
+splitter's final in any case: the grid of this layout fails the IR check.
