@@ -147,6 +147,15 @@ beside the second round:
   long wire (229.7 ps) into ``link1_data[85]_reg``.
 - 7249fff keeps BUFx2 and BUFx3 out of every repair of the splitter's stages (``WEAK_REPEATERS``), which the ECO's
   slew repair already did for the same reason, and the build runs again from its floorplan.
+- on 7249fff: place +10.1 ps (the flow's grid had +8.3 ps), tree stage -85.7 ps at SS (TNS -0.5 ns, 54,468 cells;
+  the flow's grid had -65.8 ps and 54,294), global route -42.1 ps after its repairs (from -270.5 ps on the
+  estimate before them) but with 1,591 overflow, against none allowed, so the stage stopped. The congestion report's
+  first cells lie at the west end (horizontal, at x = 6.3 um, y = 10.8 um, with ``west_data`` and ``port_data``
+  nets); the overflow was not read further in this session.
+
+At the end of the session the build folder's splitter was moved aside (``build/rdx_splitter.r2``, the layout
+before, with the stopped second round) and this build put in its place, its stamps rewritten for the folder's name
+alone; its floorplan to tree stage are current for 7249fff.
 
 Second round (on the layout before the centred pairs)
 -----------------------------------------------------
@@ -176,4 +185,5 @@ Its detailed route, by iteration (violations; minutes):
 against 49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 for the first round run in full
 (run route-rdx_splitter-markers): about 1.5 to 4 times the markers from the fourth iteration on. It was stopped at
 the end of the session, before its first chunk (to iteration 20) ended, so it saved no route. Its database is not the
-splitter's final in any case: the grid of this layout fails the IR check.
+splitter's final in any case: the grid of this layout fails the IR check. (It read 525 violations after 15
+iterations at the stop.)
