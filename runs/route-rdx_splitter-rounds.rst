@@ -179,11 +179,10 @@ Its detailed route, by iteration (violations; minutes):
 
 .. code-block:: text
 
-   52853 21737 21632 7243 4290 3249 2530 2235 2045 1719 1376 962 708 615
+   52853 21737 21632 7243 4290 3249 2530 2235 2045 1719 1376 962 708 615 525
    18.9  20.5  17.2  12.9 7.7  5.9  5.4  4.4  7.2  10.5 11.4 14.5 16.9 16.1
 
-against 49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 for the first round run in full
+against 49620 19572 18885 4569 2458 1755 1392 1220 1086 943 493 315 181 142 123 for the first round run in full
 (run route-rdx_splitter-markers): about 1.5 to 4 times the markers from the fourth iteration on. It was stopped at
 the end of the session, before its first chunk (to iteration 20) ended, so it saved no route. Its database is not the
-splitter's final in any case: the grid of this layout fails the IR check. (It read 525 violations after 15
-iterations at the stop.)
+splitter's final in any case: the grid of this layout fails the IR check.

@@ -551,10 +551,10 @@ Each row is a run that decided something. Timing is at the SS corner with 5% OCV
    * - route-rdx_splitter-rounds
      - 066a316, b3f6adc, 7249fff
      - rdx_splitter (the tree of route-rdx_splitter-unpadded; then built again with the M6 pairs centred)
-     - second ECO round's route stopped at 615 violations after 14 iterations; IR 0.714% (VSS) on the first round's database, 0.457% with the centred grid built again on it; the build with the centred grid to its tree stage (-85.7 ps) and global route
+     - second ECO round's route stopped at 525 violations after 15 iterations; IR 0.714% (VSS) on the first round's database, 0.457% with the centred grid built again on it; the build with the centred grid to its tree stage (-85.7 ps) and global route
      - -173.0 routed after the first round (route stopped after iteration 4); -3.6 estimated after the second round's repairs
      - -8,941.5 routed after the first round
      - -37.7 after the first round; +3.0 estimated after the second round's hold repair
      - 0 (first build with the centred grid)
-     - 615 (second round, stopped)
+     - 525 (second round, stopped)
      - 

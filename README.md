@@ -4,7 +4,7 @@ Fritzlar-RDX is a two-stage radix partitioning engine for ASAP7 at 1.0 GHz. It t
 
 ![top level, final layout](runs/fritzlar_rdx.png)
 
-The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. On its layout so far, sign-off's IR check fails at the band's west end, in the strip above the top M6 supply pair: 0.714% on VSS and 0.633% on VDD on its first ECO round's database, against 0.6%. With the M6 pairs centred in the band (`PDN_M6_OFFSET`) the grid built again on that database reads 0.457% and 0.468% (run route-rdx_splitter-rounds), so the splitter is built again from its floorplan with that grid, and with BUFx2 and BUFx3 kept out of all its repairs (`WEAK_REPEATERS`): a first build with the new grid stopped at its global route's floor, -108.8 ps, through four weak fanout buffers on one path, and the second, without them, reads -85.7 ps at its tree stage and -42.1 ps at global route but overflows by 1,591 there, at the west end first (same run). On the layout before, the first ECO round's repairs and its route to iteration 4 repeated the run before exactly (2,458 violations), and the round's extraction read setup -173.0 ps, from hold buffers that its hold repair had put on a setup path; the second round split 128 clock leaves over the slew limit (377 buffers), gave 37 buffers to early port leaves, repaired to -3.6 ps of setup and +3.0 ps of hold on its estimate, and its route stood at 615 violations after 14 iterations when it was stopped (run route-rdx_splitter-rounds). The final stage and sign-off have not run on any splitter layout of the current netlist. The top's merge slices take the data masks' valid from 32 copies of the arbitration valid register, and the top's route stage estimates wire capacitance 1.2 times the platform's, as the chain's links extract. On the group's final views and the splitter's tree-stage views, at 6 threads, the top's final reads +9.2 ps of setup at SS and +10.7 ps of hold at FF, and sign-off's timing checks on it (scratch) pass every item but port skew at FF, 50.6 ps at the reset synchronizer's registers; with the ECO's early-leaf rule read at every corner, its second ECO stage run again passes all of them (+13.4 ps of setup at SS, +11.4 ps of hold at FF, port skew 46.7 ps at FF; run route-fritzlar_rdx-copies). The top is still to be built on a final splitter. `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
+The design is **not signed off**. The group, with the write window's held tuple register that brings the regular key orders to the throughput figures (run function-window) and with `scan_en` left free in the shift constraints, gives SIGNOFF PASS in 27 checks (run signoff-rdx_group-fifth). The splitter has no final database. On its layout so far, sign-off's IR check fails at the band's west end, in the strip above the top M6 supply pair: 0.714% on VSS and 0.633% on VDD on its first ECO round's database, against 0.6%. With the M6 pairs centred in the band (`PDN_M6_OFFSET`) the grid built again on that database reads 0.457% and 0.468% (run route-rdx_splitter-rounds), so the splitter is built again from its floorplan with that grid, and with BUFx2 and BUFx3 kept out of all its repairs (`WEAK_REPEATERS`): a first build with the new grid stopped at its global route's floor, -108.8 ps, through four weak fanout buffers on one path, and the second, without them, reads -85.7 ps at its tree stage and -42.1 ps at global route but overflows by 1,591 there, at the west end first (same run). On the layout before, the first ECO round's repairs and its route to iteration 4 repeated the run before exactly (2,458 violations), and the round's extraction read setup -173.0 ps, from hold buffers that its hold repair had put on a setup path; the second round split 128 clock leaves over the slew limit (377 buffers), gave 37 buffers to early port leaves, repaired to -3.6 ps of setup and +3.0 ps of hold on its estimate, and its route stood at 525 violations after 15 iterations when it was stopped (run route-rdx_splitter-rounds). The final stage and sign-off have not run on any splitter layout of the current netlist. The top's merge slices take the data masks' valid from 32 copies of the arbitration valid register, and the top's route stage estimates wire capacitance 1.2 times the platform's, as the chain's links extract. On the group's final views and the splitter's tree-stage views, at 6 threads, the top's final reads +9.2 ps of setup at SS and +10.7 ps of hold at FF, and sign-off's timing checks on it (scratch) pass every item but port skew at FF, 50.6 ps at the reset synchronizer's registers; with the ECO's early-leaf rule read at every corner, its second ECO stage run again passes all of them (+13.4 ps of setup at SS, +11.4 ps of hold at FF, port skew 46.7 ps at FF; run route-fritzlar_rdx-copies). The top is still to be built on a final splitter. `make signoff` has run to its end once (run make-signoff, before these changes); the splitter's and the top's open items stand in signoff/pending with their figures.
 
 RTL freeze: `rtl/` as of commit 461b758. From then on an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. Changes since: 7130bda, the west buffer's entry gates enabled by the hash register's valid and the tail pointer (the tree stage's setup report of run route-rdx_splitter, -156.6 ps at those gates' enables); 2fb34ad, the splitter's lane selects carried in the west buffer, a distribution register under each group and port registers for west_ready and west_credit (the setup and congestion reports of runs route-rdx_splitter-pass and route-rdx_splitter-pins; ports cycle-identical on every bench run, tests/splitter_trace). f93964a, a held tuple register in the group's write window and the line read's state update forwarded to the entering word (fixed-stride, odd-step and primed key orders below the throughput figures in `tests/orders`, run function-window).
 
@@ -74,7 +74,7 @@ The incremental global routes after each repair may leave congestion at the spli
 
 ## Open items
 
-- The splitter (44,036 cells) has no final database. It is being built again from its floorplan with its M6 supply pairs centred in the band, for the IR drop at its west end (0.714% on VSS against 0.6% on the first ECO round's database of the layout before; 0.457% with the centred grid built again on it, run route-rdx_splitter-rounds), and with BUFx2 and BUFx3 kept out of its repairs. That build's global route overflows by 1,591 (its floorplan to tree stage stand in the build folder), and its route stage, both ECO rounds, the final stage, its views and sign-off are still to run; each full route of the band takes about 3 h 45 min on 8 threads. Each ECO round that routes every net again now saves its database after its repairs and after each chunk of its route, and goes on from there when started again on the same inputs; the splitter's first round stops its route after iteration 4, and the second's chunks run to iteration 20. On the layout before, the second round's route read 615 violations after 14 iterations, 1.5 to 4 times the first round's at the same iterations, and the first round's extraction, on a route stopped at 2,458 violations, may read its timing differently from a finished route (the group's test, after one iteration, read -68.6 ps where the route stage had -3.2 ps); neither round has ended with a finished route on any layout. The route's late iterations work on the band's west end alone (every marker at x < 20 um from the route stage's fourteenth iteration), where x = 2 to 12 um holds 786 hold buffers and 75 to 90% cell area against about 54% further east (run route-rdx_splitter-markers); no fix for that density is in. The west input port registers stand up to 79.6 ps ahead of the register mean at SS after routing (tree-stage input lead 45 ps), against 50 ps; the second round's early-leaf buffers and clock-leaf split, which answer that and the clock-pin slew (up to 125.8 ps at SS), have not reached a finished route. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
+- The splitter (44,036 cells) has no final database. It is being built again from its floorplan with its M6 supply pairs centred in the band, for the IR drop at its west end (0.714% on VSS against 0.6% on the first ECO round's database of the layout before; 0.457% with the centred grid built again on it, run route-rdx_splitter-rounds), and with BUFx2 and BUFx3 kept out of its repairs. That build's global route overflows by 1,591 (its floorplan to tree stage stand in the build folder), and its route stage, both ECO rounds, the final stage, its views and sign-off are still to run; each full route of the band takes about 3 h 45 min on 8 threads. Each ECO round that routes every net again now saves its database after its repairs and after each chunk of its route, and goes on from there when started again on the same inputs; the splitter's first round stops its route after iteration 4, and the second's chunks run to iteration 20. On the layout before, the second round's route read 525 violations after 15 iterations, 1.5 to 4 times the first round's at the same iterations, and the first round's extraction, on a route stopped at 2,458 violations, may read its timing differently from a finished route (the group's test, after one iteration, read -68.6 ps where the route stage had -3.2 ps); neither round has ended with a finished route on any layout. The route's late iterations work on the band's west end alone (every marker at x < 20 um from the route stage's fourteenth iteration), where x = 2 to 12 um holds 786 hold buffers and 75 to 90% cell area against about 54% further east (run route-rdx_splitter-markers); no fix for that density is in. The west input port registers stand up to 79.6 ps ahead of the register mean at SS after routing (tree-stage input lead 45 ps), against 50 ps; the second round's early-leaf buffers and clock-leaf split, which answer that and the clock-pin slew (up to 125.8 ps at SS), have not reached a finished route. Why the tree stage's own session reads the west inputs' hold 17 ps short of a fresh session on the same database was not found.
 - The top has not been built on a final splitter, and its sign-off, tests/ir and the flat timing are still to run on one. On the group's final views and the splitter's tree-stage views, at 6 threads rather than the pinned 8, its second trial routes at +6.7 ps before ECO with the route stage's capacitance taken 1.2 times the platform's (the merge chain's links extract at 1.20 times the global route's estimate, median of 909 links); its first ECO stage ended at -35.5 ps on the west slice's valid copies, and its second gave the four worst copies launch taps about 110 ps earlier and ended at +9.2 ps of setup and +10.7 ps of hold (run route-fritzlar_rdx-copies). Sign-off's timing checks on that final (scratch) pass every setup, hold, output, slew and capacitance item in both modes and fail port skew at FF: 50.6 ps at the reset synchronizer's three registers, 29.7 ps ahead of the mean at SS, where the ECO's early-leaf rule read. The rounds now also take leaves more than 40 ps ahead at any corner: the second ECO stage run again with that rule in scratch (its first stage not run again) passes all of sign-off's timing checks, port skew 46.7 ps at FF; no final stage ran on it. Sign-off's ir check, tried again on that final, did not run, since the splitter has no final GDS.
 - The shift constraints leave `scan_en` free, so that sign-off times every gated register and the paths from `scan_en` in shift. The group passes setup and hold in shift at every corner (run signoff-rdx_group-fifth); the top passes them on the splitter's tree-stage views (scratch, run route-fritzlar_rdx-window). The splitter, routed before ECO, passes setup in shift at every corner (+3,579.0 ps at SS, from `scan_en` to the radix clock gate) and misses hold in shift on the same paths as in the functional mode (-80.9 ps at FF; scratch, run route-rdx_splitter-unpadded).
 - The group's port skew is 43.4 ps at FF against the 50 ps limit, at egress_data[90]_reg (run signoff-rdx_group-fifth).
